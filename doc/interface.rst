@@ -430,7 +430,8 @@ Tag word on the tag chain                          launched ``EAST_TURN_CYCLES``
 Blend command reads ``col0``, ``col1``             address at edge ``h + 1``
 Blend writes                                       by edge ``h + 6`` (``h + 7`` for own sample 1
                                                    at one lane), so a later command to the same
-                                                   sample needs a hop cycle of ``h + 6`` or more
+                                                   sample needs a hop cycle of ``h + BLEND_LOOP``
+                                                   or more (6, or 7 at one lane)
 Drain command reads ``col0``, ``col1``             address at edge ``h + 1``
 Drain slot of pixel ``m`` at ``drn_in_word``      cycle ``h + 2 + m``
 =================================================  ==========================================

@@ -1,0 +1,809 @@
+.. ===========================================================================
+.. specification.rst : function, floorplan, clocking and budgets
+.. ===========================================================================
+
+=========================================
+Translucency auto-sort unit specification
+=========================================
+
+1. Design
+=========
+
+The translucency auto-sort unit orders the translucent fragments of one
+16x16-pixel tile at 4x MSAA by depth peeling. It sends the tags of each
+depth layer to shading dispatch, blends the shaded layers front to back and
+drains the resolved samples of the tile. One unit serves one GPU core. The
+design targets ASAP7 at 1.40 GHz (714 ps) at the slow corner (SS, 0.63 V,
+100 C), with hold also met at the fast corner.
+
+The unit is built as eight identical slices, which hold logic only, and a
+top, which holds the port logic, the pass controller and the 40 SRAM macros.
+The slices stand in one row from west to east. Slice ``n`` handles samples
+``2n`` and ``2n+1`` of every quad, called its own samples 0 and 1, which are
+subsamples ``2(n mod 2)`` and ``2(n mod 2)+1`` of pixel ``n/2``. Four chains
+of registers run through the row, with one register per chain in each slice.
+They carry fragment quads, blend and drain commands, drained pixels and tag
+words.
+
+The ports and their rules are given in the document *Translucency auto-sort
+unit interface*, whose sections are cited below as interface sections. The
+chain words are the packed structures of the package ``tasu_pkg``.
+
+The planned size is 39,000 cells in each slice and 18,000 in the top, about
+330,000 cells in all. At one blend lane the unit shrinks to about 220,000
+cells, or about 25,000 in each slice. These sizes are estimates until
+synthesis, and section 12 records the measured figures.
+
+1.1 Levels and names
+--------------------
+
+The levels, modes and other fixed names are listed in the following table.
+The sign-off limits and the scripts rely on them.
+
+===================  ============================================================
+Item                 Name
+===================  ============================================================
+Top level            ``tasu_top``, configuration ``signoff/tasu_top.toml``
+Slice partition      ``tasu_slice``, instances ``u_slice0`` to ``u_slice7``,
+                     configuration ``signoff/tasu_slice.toml``
+Slice position       strap input ``slice_id[2:0]``, tied to ``n`` by the top
+SRAM                 ``fakeregfile_128x64`` inside the wrapper ``tasu_sram_128x64``
+SRAM instances       ``u_kd0_<n>``, ``u_kd1_<n>``, ``u_kt_<n>``, ``u_col0_<n>``,
+                     ``u_col1_<n>`` for slice ``n``
+Clock gate           ``tasu_clock_gate``, on the kit cell ``ICGx1_ASAP7_75t_R``
+Clock                port ``clk``, SDC clock ``core_clk``
+Reset                ``rst_n``, synchronous, active low
+Modes                ``func`` (``scan_en`` at 0, 714 ps) and ``shift``
+                     (``scan_en`` at 1, 10 ns)
+Sizing parameter     ``BLEND_LANES`` in ``tasu_pkg``, planned 2, range 1 to 2
+Bench figures        ``FIGURE frag_rate_pct``, ``FIGURE blend_rate_pct``,
+                     ``FIGURE blend_lanes``
+===================  ============================================================
+
+There is one clock domain and there are no asynchronous inputs. The slices
+take no parameter override.
+
+2. Function
+===========
+
+2.1 Depth peeling
+-----------------
+
+A tile is sorted in passes. On each pass the front end replays the tile's
+list of fragment quads, and each sample keeps the nearest key beyond the key
+that it kept on the previous pass. The peeling rule and the key format are
+given in interface sections 1.3 and 3.4.
+
+Pass ``p`` of a tile has the parity ``(p - 1) mod 2``. The key depths of
+parity 0 are kept in ``kd0`` and those of parity 1 in ``kd1``, and the tag
+array ``kt`` holds the tags of both parities. On a pass of parity ``P`` the
+arrays of parity ``!P`` hold the keys of the previous pass and are only
+read, while those of parity ``P`` collect the best keys of the current pass.
+
+2.2 Passes and the pass answer
+------------------------------
+
+One pass is in flight at a time. After the last quad of a pass has been
+transferred, ``frag_ready`` stays low until the pass has been answered and
+any sweep that follows the answer has issued. The front end offers the next
+pass, or the first quad of the next tile, only after ``frag_pass_valid``.
+
+The answer asks for another pass when a sample of any slice found a layer in
+the pass and the pass number is below the tile's limit. The top takes the
+eight ``pass_found`` outputs of the slices for the first condition. The
+answer is given 17 cycles after the last quad (section 4.2).
+
+2.3 Tag words
+-------------
+
+The layers found on pass ``p`` leave as tag words while pass ``p+1`` is
+replayed. Each quad reads ``kt`` in the peel anyway, and that read returns
+the tags of both parities, so the tags of the previous pass come with the
+quad at no extra array access.
+
+At the issue register in the top, a quad of pass 2 or later is marked when
+its position has not been marked yet in the pass and a tag credit is free.
+The credit is then taken and the bit of the position in the sent map is set.
+Each quad sets the bit of its position in the touched map. Both maps belong
+to the tile that is peeling, and they clear at each pass start.
+
+For each marked quad every slice pushes an entry into its tag FIFO, holding
+its two tags and ``found`` bits of the previous pass. When the marked quad
+leaves slice 7, the east column launches an empty tag word four cycles later
+(``EAST_TURN_CYCLES``). The word travels west, and each slice fills
+``mask[2n +: 2]`` and ``id[32n +: 32]`` from the head of its FIFO as it
+passes, with zeros for a sample whose ``found`` bit is clear. At the west
+edge, a word with a non-empty mask goes to the tag output register. A word
+with an empty mask is dropped, and its credit returns to the pool.
+
+2.4 Sweeps and the closing word
+-------------------------------
+
+A position whose quads all met an empty credit pool in pass ``p`` was not
+marked, and its word is sent by a sweep. After the answer, sweep A requests
+the tags of pass ``p-1`` for each position that was touched and not marked,
+when ``p`` is 2 or more. When a tile ends at its limit with a layer found,
+sweep B then requests the tags of pass ``p`` for every touched position,
+because no further pass will carry them. A sweep request is a fragment word
+with ``sweep`` set and no coverage, so it does not change the peel. The
+requests issue one per cycle in ascending position, each on a credit, and
+``frag_ready`` stays low until the last one has issued.
+
+When the last sweep request of a tile has issued, the top reserves one more
+credit for the closing word and keeps ``frag_ready`` low until it holds it.
+The closing word is sent at the west once no payload of the tile is left on
+the chain. A count for each tile buffer, of marks and sweep requests issued
+less payloads arrived at the west, tells when that is. The closing word
+carries ``tag_last``, is not dropped and follows all words of its tile
+(interface section 4.1).
+
+2.5 Blending
+------------
+
+Dispatch returns one shaded quad for each primitive at each position, on
+credits (interface section 5). The return buffer in the top holds eight
+quads and passes them into the blend strictly in order of arrival. Each
+slice reads the accumulated colors of its two samples, applies the blend of
+interface section 5.1 to the samples set in ``mask[2n]`` and ``mask[2n+1]``,
+with the source color ``rgba[64*(n/2) +: 64]``, and writes the colors back.
+
+Each sample has a ``color_valid`` flag, which the blend write sets. While
+the flag is clear the color reads as zero, so the color arrays need no clear
+at the start of a tile. A blend command on a sample still in the blend loop
+of an earlier command waits at the head of the return buffer (section 4.5).
+
+2.6 Tile buffers and drain
+--------------------------
+
+Address bit 6 of each array selects one of two tile buffers, and tiles use
+them in turn, starting with buffer 0 after reset. The top steps each buffer
+through the states in the following table.
+
+=========  ==============================================  =============================================
+State      Entered                                         Left
+=========  ==============================================  =============================================
+FREE       at reset, or when the drain has issued its      at the first quad of a tile
+           last command
+PEEL       at the first quad of a tile                     when the last pass has been answered and
+                                                           its sweeps have issued
+WAIT       after PEEL                                      when the drain conditions below hold
+DRAIN      after WAIT                                      when the command for position 63 has issued
+=========  ==============================================  =============================================
+
+The first quad of a tile is not accepted until its buffer is FREE. A buffer
+starts draining when all of the following hold:
+
+* the closing word of the tile has been sent
+* no payload of the tile is still on its way to the west edge
+* the samples set in all tag masks sent for the tile equal in number the
+  samples set in all shaded masks taken into the blend for it
+* the last blend command of the tile issued at least ``BLEND_LOOP`` cycles
+  earlier
+* the previous tile has finished draining
+
+The drain issues one command for each position from 0 to 63 on the shaded
+chain. Each slice reads its two colors into a hold register and clears their
+``color_valid`` flags, then fills its pixel's slot as the four slots of the
+position pass on the drain chain. The drain order and the bound of 512
+cycles for a tile are given in interface section 6.2, and section 4.5
+derives the bound.
+
+2.7 Configuration
+-----------------
+
+A configuration word on the fragment port carries a pass limit of 4 bits,
+where 0 stands for 16. The word is held pending and is loaded into the limit
+at the first quad of the next tile. A later configuration word replaces a
+pending one. The limit register resets to 8 (``PASS_LIMIT_RESET``).
+
+3. Slice
+========
+
+3.1 Units
+---------
+
+The slice contains the units listed in the following table.
+
+=====================  ===============================================================
+Unit                   Function
+=====================  ===============================================================
+Chain hop registers    one register for each of the four chains, 1,386 bits in all
+Peel unit              key compare and select for both samples, one quad per cycle
+Flag registers         ``found[tile][parity][quad][sample]`` (512 bits) and
+                       ``color_valid[tile][quad][sample]`` (256 bits)
+Tag FIFO               20 entries of {found1, found0, tag1, tag0}, 34 bits each
+Blend lanes            ``BLEND_LANES`` datapaths of one FP16 subtract and four
+                       fused multiply-adds
+Drain hold register    the two colors of the position being drained, 128 bits
+``pass_found``         one registered bit to the top
+Reset register         the second stage of ``rst_n``
+Clock gates            one leaf gate for each register group loaded on an enable
+=====================  ===============================================================
+
+The hop registers, FIFO, flags and hold register come to 2,962 bits. The
+pipelines of the peel unit and the blend lanes make up the rest of the
+planned 4,600 registers.
+
+Each chain input goes straight into a hop register and each chain output
+comes straight from one, so a hop between slices is a single wire across the
+channel.
+
+3.2 Peel pipeline
+-----------------
+
+A fragment quad held in the hop register in cycle ``h`` passes the stages
+given in the following table, counted by the edge that loads each stage.
+
+==========  ===================================================================
+Edge        Stage
+==========  ===================================================================
+``h``       hop register holds the quad
+``h + 1``   ``kd0``, ``kd1`` and ``kt`` take the address {tile, quad}
+``h + 2``   read data register
+``h + 3``   select register, and the ``found`` flags of the quad are written
+``h + 4``   the arrays take the writes driven from the select register, and
+            ``pass_found`` includes the quad
+==========  ===================================================================
+
+For each of its samples ``s`` the slice compares the fragment key with the
+previous key ``prev = {kd[!P][s], kt[!P][s]}`` and with the best key of the
+current pass. The decision is as follows.
+
+::
+
+   beyond = first_pass || key > prev
+   skip   = !first_pass && !found[tile][!P][quad][s]
+   take   = cov[s] && !skip && beyond && (!found_cur || key < best)
+
+The ``skip`` term stands for a sample that found nothing on the previous
+pass. A ``kd`` write enables one mask bit for each sample taken, and a
+``kt`` write enables only the groups {P, s} of the samples taken.
+
+An array read misses a write taken at the same edge or later. A quad in hop
+cycle ``h`` therefore reads stale data for up to three earlier quads at the
+same {tile, quad}, those of hop cycles ``h-1`` to ``h-3``. Their results are
+in the select register and in two registers behind it on the way into the
+arrays, and a bypass takes ``best`` and ``found_cur`` from the newest match
+among them, or from the read data when none matches.
+
+The loop from the select register through the bypass multiplexer, the 48-bit
+compare and the select back into the select register must close in one
+cycle. Both compares are written by hand as parallel-prefix magnitude
+comparators (Kogge-Stone or Sklansky). The compare with ``prev`` depends
+only on the read data, so it runs beside the loop and only the compare with
+``best`` is inside it.
+
+3.3 Flags
+---------
+
+The ``found`` flags and ``color_valid`` flags are flip-flops, so no array
+needs a clear. The ``found`` flags of the current parity of a tile clear at
+its pass start, and the quad that carries ``pass_start`` is processed as if
+they were already clear. A write sets a flag. The ``found`` flags of the
+other parity keep the previous pass, which ``skip`` and the tag FIFO read.
+
+3.4 Tag FIFO
+------------
+
+An entry is pushed for a fragment word with ``valid && !sweep && mark``,
+with the tags and ``found`` bits of parity ``!parity``, and for a word with
+``valid && sweep``, with those of the parity that the word names. The entry
+is ready by edge ``h + 3``.
+
+With the timing of section 4.3, a marked quad issued at edge 1 reaches slice
+``n`` at edge ``2 + n``, so its entry is ready at edge ``5 + n``. Its tag
+word enters the tag hop register of slice ``n`` at edge ``21 - n`` and pops
+the entry. An entry therefore stays ``16 - 2n`` cycles, and at one request
+per cycle slice 0 holds at most 16 entries. The depth of 20 leaves four
+entries of margin.
+
+3.5 Blend and drain
+-------------------
+
+A blend command (``valid && !drain``) held in the hop register in cycle
+``h`` passes the stages in the following table.
+
+==========  ===================================================================
+Edge        Stage
+==========  ===================================================================
+``h + 1``   ``col0`` and ``col1`` take the address {tile, quad}
+``h + 2``   read data register
+``h + 3``   arithmetic pipeline, to ``h + 5``
+``h + 6``   the arrays take the writes (``h + 7`` for sample 1 at one lane)
+==========  ===================================================================
+
+A later command may read a sample once its write has been taken, so two
+commands on one sample must be at least ``BLEND_LOOP`` cycles apart, 6 at
+two lanes and 7 at one lane. At one lane a single datapath serves sample 0
+and then sample 1 one cycle later, and the top issues commands at least two
+cycles apart.
+
+A drain command (``valid && drain``) in hop cycle ``h`` takes the address at
+edge ``h + 1``, loads the hold register and clears ``color_valid`` for both
+samples at edge ``h + 2``. The slot of pixel ``m`` is on ``drn_in_word`` in
+cycle ``h + 2 + m``. Slice ``n`` fills the slot of pixel ``n/2``, writing
+sample 0 to ``rgba[128*(n%2) +: 64]`` and sample 1 to
+``rgba[128*(n%2)+64 +: 64]``, with zero for a sample whose ``color_valid``
+was clear.
+
+4. Top
+======
+
+4.1 Units
+---------
+
+The top contains the units listed in the following table.
+
+==========================  ==========================================================
+Unit                        Function
+==========================  ==========================================================
+Fragment input register     takes the fragment port, 553 bits
+Pass controller             pass limit, pending configuration word, pass count, answer
+Issue register              adds tile, parity, first_pass, tile_start, pass_start, mark
+Tag credit counter          7 bits, at most 64 credits
+Sent and touched maps       64 bits each, for the tile that is peeling
+Sweep sequencer             sweep requests and the closing word credit
+Tile buffer states          two state machines, payload counts and sample counts
+Return buffer               8 entries of 279 bits, with the ``shd_credit`` register
+Blend and drain issue       hazard scoreboard and drain command spacing
+Tag output register         at the west, drops empty words
+East column                 tag turn delay line of 4 registers, drain output register
+Reset registers             ``rst_q1`` and ``rst_q2``
+SRAM wrappers               40 instances of ``tasu_sram_128x64``
+==========================  ==========================================================
+
+The wide registers of the top (fragment input, issue, return buffer, the
+shaded command register ahead of slice 0, tag output and drain output) come
+to about 4,200 bits.
+
+4.2 Fragment path and pass answer
+---------------------------------
+
+The pass answer must follow the last quad within 22 cycles, counted from the
+edge that transfers the quad (interface section 3.2). The following table
+gives the edge of each stage, with edge 0 loading the transferred last quad
+into the fragment input register.
+
+==========  ===================================================================
+Edge        Stage
+==========  ===================================================================
+0           top fragment input register
+1           top issue register
+2 to 9      hop register of slice ``n`` at edge ``2 + n``
+10          slice 7 array address
+11          slice 7 read data register
+12          slice 7 select register
+13          slice 7 ``pass_found`` includes the quad (``PASS_FOUND_DELAY`` 4)
+14, 15      two top registers carrying the eight ``pass_found`` bits west
+16          answer decision register
+17          ``frag_pass_valid`` and ``frag_pass_again`` registers
+==========  ===================================================================
+
+The answer comes at edge 17, which leaves 5 cycles of margin. The registers
+at edges 14, 15 and 16 split the path of about 440 um from slice 7 to the
+port column into three segments of about 150 um. The testbench checks the
+bound of 22 cycles with an assertion.
+
+4.3 Tag path and credit loop
+----------------------------
+
+A marked quad leads to a tag word along the stages in the following table.
+
+==============  ===============================================================
+Edge            Stage
+==============  ===============================================================
+1               issue register marks the quad and takes a credit
+``2 + n``       hop register of slice ``n``, whose FIFO entry is ready at
+                ``5 + n``
+10 to 13        east turn delay line
+``21 - n``      tag hop register of slice ``n``, from 14 for slice 7 to 21
+                for slice 0
+22              tag output register, or the word is dropped
+23              dispatch takes the word
+==============  ===============================================================
+
+The mark precedes the edge at which dispatch takes the word by 22 cycles,
+which the interface rounds to about 24. If dispatch returns the credit
+within 8 cycles, the pulse is sampled by edge 31, and since a grant and a
+use in the same cycle both count, the credit can mark another quad at that
+edge. Each credit is therefore busy for 30 cycles. At one new position per
+cycle 30 credits are in use, and the 32 that the interface asks of dispatch
+(interface section 4.2) leave two spare. With fewer credits some positions
+go unmarked and are swept, which costs cycles but not correctness.
+
+The counter is 7 bits wide, zero after reset, and counts up to the 64
+credits that may be outstanding.
+
+4.4 Sweep bound
+---------------
+
+A sweep issues one request per cycle while a credit is free. With a credit
+free in every cycle of the pass, the first quad at each position finds one
+and is marked, so sweep A is empty. Sweep B then holds at most 64 requests,
+and reserving the credit for the closing word takes one more cycle. A sweep
+therefore takes at most 65 cycles, within the 96 stated in interface section
+4.3. From the transfer of the last quad to the end of the sweep takes about
+83 cycles at most (17 for the answer, 65 for the sweep and one to raise
+``frag_ready``). Waits for credits add to these figures.
+
+The sweep follows the answer, so it reads each tag word after the last write
+of the pass. A sweep request reaches the issue register at edge 17 or later,
+and slice ``n`` then reads ``kt`` for it at edge ``19 + n`` or later. The
+last quad of the pass wrote ``kt`` in slice ``n`` at edge ``6 + n``.
+
+4.5 Return buffer, blend issue and drain issue
+----------------------------------------------
+
+After reset the top pulses ``shd_credit`` eight times, one per cycle. It
+then pulses once for each entry taken into the blend. The credit loop takes
+about ``d + 3`` cycles, where ``d`` is the time that dispatch takes to
+answer a credit with a quad. The other cycles are the ``shd_credit``
+register, the write into the buffer and the issue. Eight entries therefore
+keep one quad per cycle while ``d`` is at most 5.
+
+The head of the buffer waits while any blend command issued in the previous
+``BLEND_LOOP - 1`` cycles has the same tile and position and an overlapping
+mask. Full-coverage quads at different positions therefore issue one per
+cycle. A quad on the samples of the quad before it waits at most 5 cycles at
+two lanes and 6 at one lane.
+
+Drain commands take cycles in which no blend command issues, and they are at
+least ``DRAIN_SLOT_GAP`` (4) cycles apart, so a slice reloads its hold
+register only after the four slots of the previous position have passed.
+When 8 cycles have passed since the last drain command, the next one takes
+the cycle even if a blend waits. The 64 commands of a tile are therefore 4
+to 8 cycles apart, and from the first pixel to the last the drain takes 256
+to 508 cycles, within the 512 of interface section 6.2.
+
+With a drain command on the ``shd_in_word`` of slice 0 in cycle ``c``, the
+slot of pixel ``m`` is on the ``drn_in_word`` of slice 0 in cycle
+``c + 3 + m``. It passes one slice a cycle, and the east column registers
+the ``drn_out_word`` of slice 7 into the ``drn_*`` output register, so pixel
+``m`` is on the port in cycle ``c + 12 + m``.
+
+5. Memories
+===========
+
+Each array is a ``fakeregfile_128x64`` of 128 words of 64 bits, with one
+read port and one write port, both clocked by ``clk`` through the wrapper
+(interface section 10). Address bit 6 selects the tile buffer and bits 5 to
+0 the quad position. Each slice uses the five arrays in the following table,
+which stand in the top.
+
+==========  ======  ====================================================  ======  ===========================
+Array       Edge    Word                                                  Groups  Access
+==========  ======  ====================================================  ======  ===========================
+``kd0``     north   depths of parity 0, sample 0 in 31:0, sample 1 in     2       read by every quad,
+                    63:32                                                         written by the peel
+``kd1``     north   depths of parity 1, as ``kd0``                        2       as ``kd0``
+``kt``      north   tags, parity 0 in 31:0 and parity 1 in 63:32,         4       read by every quad and
+                    sample 0 in the lower 16 bits of each                         sweep, written by the peel
+``col0``    south   accumulated RGBA FP16 of sample 0                     1       read and written by the
+                                                                                  blend, read by the drain
+``col1``    south   accumulated RGBA FP16 of sample 1                     1       as ``col0``
+==========  ======  ====================================================  ======  ===========================
+
+Each array has one source of reads and one of writes. The fragment chain
+carries one word per cycle to the ``kd`` and ``kt`` reads, the select
+register drives their writes, and the shaded chain carries either a blend or
+a drain command in a cycle to the color reads. The ports therefore do not
+conflict.
+
+The macro is 8.36 um wide and 33.6 um tall. Its signal pins lie on one long
+edge on M4, and its supply rails cross it on M4. Its only timing view is
+typical, giving 218 ps from clock to read data and 50 ps of setup and hold,
+and sign-off derates it by 10%. The figures below that rest on this view are
+marked as estimates.
+
+6. Floorplan
+============
+
+6.1 Slice
+---------
+
+The slice is 2.5 times as tall as it is wide, with a starting utilization of
+62%. The estimate of 4,400 um2 of cells, which stands until synthesis, gives
+the outline derived in the following table.
+
+=================================  =========================================
+Quantity                           Value
+=================================  =========================================
+Cell area (estimate)               4,400 um2
+Core area at 62%                   7,100 um2
+Width and height at 2.5:1          53.3 um by 133.2 um
+Width on the site grid             54.000 um (1,000 sites of 0.054 um)
+Height on the row grid             133.92 um (496 rows of 0.27 um)
+Outline area                       7,232 um2
+Starting utilization               60.8%
+=================================  =========================================
+
+The north half holds the peel unit and the tag FIFO, next to the ``kd0``,
+``kd1`` and ``kt`` pins. The south half holds the blend lanes and the drain
+hold register, next to the ``col0`` and ``col1`` pins. The chain hop
+registers stand in a column near the west edge.
+
+The chain pins lie on M4 and M6 on the west and east edges, in the same
+order and at the same heights, so that each faces the matching pin of the
+neighbouring slice on the same track and layer. The fragment and tag chains
+take the upper half of the edge and the shaded and drain chains the lower
+half. The SRAM pins lie on M5 on the north and south edges (M3 if needed),
+and ``clk``, ``rst_n``, ``slice_id``, ``pass_found`` and the scan pins on
+the north edge. Pins keep off the tracks of the M5 and M6 supply straps. The
+following table compares the pins with the tracks of each edge.
+
+======  =====  ======  ============  ==========  ==========  =====
+Edge    Pins   Layers  Pitch (um)    M4 or M5    M6 tracks   Used
+                                     tracks
+======  =====  ======  ============  ==========  ==========  =====
+west    1,386  M4, M6  0.048, 0.064  2,790       2,093       28%
+east    1,386  M4, M6  0.048, 0.064  2,790       2,093       28%
+north   463    M5      0.048         1,125                   41%
+south   288    M5      0.048         1,125                   26%
+======  =====  ======  ============  ==========  ==========  =====
+
+The chain pins are 559 fragment, 281 shaded, 266 drain and 280 tag bits on
+each side. The north pins are the 440 pins of ``kd0``, ``kd1`` and ``kt``
+and 23 others (clock, reset, position, ``pass_found`` and 17 scan pins). The
+south pins are the 288 pins of ``col0`` and ``col1``. The slice routes on M1
+to M6.
+
+6.2 Top
+-------
+
+The slices stand west to east at one height, unrotated. Each origin lies on
+a multiple of 0.192 um in x and y, the common grid of the M4 and M6 tracks
+and of the M5 and M7 tracks, so each chain pin meets the pin of the
+neighbouring slice on the same track. The slice pitch is 58.176 um (303
+steps of 0.192 um), which leaves channels of 4.176 um.
+
+Above each slice stand ``kd0``, ``kd1`` and ``kt``, and below it ``col0``
+and ``col1``, upright and flush with the core edge. Neighbouring macros are
+mirrored (R0 and MY) so that their pins face a shared channel, which the
+wires from the north and south pins of the slice reach. The three macros
+above take 25.1 um of the 58.2 um pitch and the two below take 16.7 um,
+which leaves the rest to the channels.
+
+The port logic stands in a column of about 30 um west of slice 0, and the
+tag turn and drain output in a column of about 8 um east of slice 7, each
+beside a 4 um channel. The size of the top follows in the next table.
+
+==========================  ====================================================
+Quantity                    Value
+==========================  ====================================================
+Slice row width             7 x 58.176 + 54.000 = 461.2 um
+Core width                  30 + 4.2 + 461.2 + 4.2 + 8 = 507.6 um
+Macro rows and slice        33.6 + 133.92 + 33.6 = 201.1 um
+Core height                 about 215 um, with channels of about 7 um between
+                            the slice and each macro row
+Aspect ratio                2.36
+Width for 2.5:1             537.5 um, reached by widening the end columns
+==========================  ====================================================
+
+The west edge carries 1,119 port pins (fragment, shaded return and tag) and
+the east edge 266 drain pins, against about 4,480 M4 tracks on a 215 um
+edge. The top routes signals on M1 to M7 and carries power on M8 and M9.
+
+7. Clocking
+===========
+
+The unit has one clock, ``core_clk``, on the port ``clk``. Its period is 714
+ps in mode ``func`` and 10 ns in mode ``shift``, with 21 ps of setup and 8
+ps of hold uncertainty.
+
+The clock tree of the top is balanced to the registers inside the slices,
+not to the slice clock pins. Each slice clock pin is given the insertion
+delay of the slice at each corner, read from its timing views, so that the
+registers of the top and the SRAMs are balanced against the slice registers.
+Balanced to the pins, the top registers would run early by the whole
+insertion delay of a slice, which would break the skew limit on the chain
+hops between the top and slices 0 and 7 and fill them with hold buffers.
+
+Each clock gate is a leaf gate, inside a slice or in the port logic of the
+top, built from ``tasu_clock_gate``. A register group that loads only on an
+enable has a gate of its own, enabled by the valid bit or write enable of
+the group. This covers the hop data registers, flags, FIFO entries, hold
+registers and return buffer entries. Valid bits, counters and state run on
+the free clock, so an idle unit clocks only these. The test enable of each
+gate is ``scan_en``.
+
+The SRAM clock pins are clocked early against the slice registers that drive
+them, by at least 60 ps at the fast corner and about 110 ps at the slow
+corner. The derived figures are given in the following table. They rest on
+the typical view of the SRAM and are estimates.
+
+=============================  ======================  ======================================
+Path                           Derivation (ps)         Result
+=============================  ======================  ======================================
+Hold into the SRAM at FF       60 - 55 - 8             -3 ps, before the clock-to-output of
+                                                       the launching register
+Address and write setup at SS  714 - 110 - 55 - 21     528 ps for clock-to-output and wire
+Read data to the slice at SS   714 + 110 - 240 - 21    563 ps for wire and register setup
+=============================  ======================  ======================================
+
+The terms are the period (714), the clock offset (60 or 110), the hold and
+setup times of the SRAM (55 each), its access time (240) and the setup or
+hold uncertainty (21 or 8). The SRAM times are those of the typical view
+derated by 10%. The clock-to-output of the launching register covers the 3
+ps, so the 408 array inputs of each slice need no hold buffers. Skew between
+neighbouring registers is planned at 40 ps or less against the limit of 120
+ps, for the hops between slices and for those between the top and slices 0
+and 7.
+
+8. Reset
+========
+
+Reset is synchronous and active low. The top registers ``rst_n`` twice
+(``rst_q1``, ``rst_q2``), and the logic of the top is in reset while
+``!(rst_q1 && rst_q2)``. Each slice takes ``rst_q1`` as its ``rst_n`` and
+registers it once more. With ``rst_n`` first sampled low at edge ``t`` and
+first sampled high at edge ``r``, the levels take reset as shown in the
+following table.
+
+==========  ======================================================================
+Edge        Event
+==========  ======================================================================
+``t``       ``rst_q1`` falls
+``t + 1``   the registers of the top, its outputs among them, take reset values,
+            and the slice reset registers fall
+``t + 2``   the slice registers take their reset values
+``r``       ``rst_q1`` rises
+``r + 1``   ``rst_q2`` and the slice reset registers rise
+``r + 2``   the top and the slices run
+==========  ======================================================================
+
+The ports are therefore in reset from edge ``t + 1`` and leave it at edge
+``r + 2``, one edge after the fall and two after the rise of ``rst_n``. The
+top leaves reset together with the slices, so it does not forward their
+outputs from before reset. The port rules, including the minimum of four
+cycles, are given in interface section 7. Only control state is reset (valid
+bits, counters, pointers, states and flags such as ``color_valid`` and
+``pass_found``). Wide data registers are not reset.
+
+9. Scan
+=======
+
+All registers are scan registers. The scan flip-flop of the kit has no
+asynchronous reset, which is why the reset is synchronous. The chains are
+stitched after placement, by location, within one slice or within the top,
+so no chain crosses a slice edge. In the RTL ``scan_out`` is tied low.
+
+The chains and their ports are listed in the following table.
+
+===========  ======  ==========================  ==================================
+Level        Chains  Ports                       Capacity at 600 registers a chain
+===========  ======  ==========================  ==================================
+slice ``n``  8       ``scan_in[8n +: 8]``,       4,800 registers, against about
+                     ``scan_out[8n +: 8]``       4,600 planned
+top          8       ``scan_in[71:64]``,         4,800 registers, against about
+                     ``scan_out[71:64]``         4,200 in wide registers alone
+===========  ======  ==========================  ==================================
+
+The shift clock is 100 MHz, so a full chain of 600 registers shifts in 6 us.
+The slice and top chain counts are fixed in ``tasu_pkg``. If synthesis gives
+either level more than 4,800 registers, the chain count and the width of the
+scan ports must grow.
+
+10. Power grid
+==============
+
+The slice grid has M1 rails under the cell rows, vertical M5 straps and
+horizontal M6 straps. The M6 straps are the supply pins of the slice.
+
+The top has M7, M8 and M9 straps over the slices, with M7 reaching the
+slices' M6 straps. Over each SRAM, M5 straps join the macro's M4 rails to
+the grid above. The grid is fed on M9 at the sites of a bump array, with the
+bumps of one rail 40 um apart, which gives about 60 feed points for each
+rail over the core. Each SRAM is taken as 3 mW.
+
+11. Budgets
+===========
+
+11.1 Targets shared between the levels
+--------------------------------------
+
+The targets of the requirements are shared between the levels as shown in
+the following table.
+
+============================  ==========  ====================================================
+Target                        Limit       Plan
+============================  ==========  ====================================================
+Static IR drop                3% a rail   2.0% in the top's grid, from the bumps to the
+                                          slice and SRAM pins, and 1.0% in the slice's grid
+Skew between neighbours       120 ps      40 ps planned, measured flat across the hierarchy
+Hold buffer area              under 7%    of cell area, measured at each level and in all
+SLVT cells                    25%         of cells at most, measured at each level and in all
+Idle power                    15%         of full load on the sustained workload at most,
+                                          with the clock running and no tile in flight,
+                                          met by leaf clock gating
+============================  ==========  ====================================================
+
+11.2 Throughput
+---------------
+
+The bench prints two throughput figures over the sustained workload, whose
+tiles mostly end by finding no layer. They are defined in the following
+table.
+
+=======================  =================================================  =====================
+Figure                   Definition                                         Target
+=======================  =================================================  =====================
+``frag_rate_pct``        100 x quads transferred / cycles in which the      at least 99
+                         bench offers a quad
+``blend_rate_pct``       100 x quads taken into the blend / cycles in       x 2 / ``BLEND_LANES``
+                         which the return buffer holds a quad               at least 99
+=======================  =================================================  =====================
+
+Cycles in which ``frag_ready`` is low for a sweep or a busy tile buffer
+count against ``frag_rate_pct``. Drain slots and hazard holds count against
+``blend_rate_pct``. The bench also prints ``blend_lanes``.
+
+11.3 Port budgets of the top
+----------------------------
+
+The port budgets of the top are given in the following table, with the time
+that each leaves inside the unit after the 21 ps of setup uncertainty. All
+outputs come from registers, and the inside share covers the wire, buffers
+and any logic between the pin and its register. The budgets count from the
+mean clock arrival at the port registers.
+
+===================  =====  ====  ============  ============
+Ports                Edge   Dir   Outside (ps)  Inside (ps)
+===================  =====  ====  ============  ============
+``frag_*``           west   in    320           373
+``frag_*``           west   out   320           373
+``shd_*``            west   in    360           333
+``shd_credit``       west   out   360           333
+``tag_*``            west   out   320           373
+``tag_credit``       west   in    320           373
+``drn_*``            east   out   290           403
+``scan_*``           north  both  3,000         6,979 (shift)
+===================  =====  ====  ============  ============
+
+11.4 Port budgets of the slice
+------------------------------
+
+The budgets of the slice follow from the derivation of its constraints for
+the placement of the slices in the top. On each hop between neighbours, the
+time inside one slice after its hop register, the wire across the channel,
+the time inside the next slice before its hop register, the planned skew and
+the uncertainty must fit in one period. The values are entered in the
+following table once that derivation is done, and until then the table is
+open.
+
+=======================  =======================================  =====  ===========  =====
+Group                    Ports                                    Dir    Budget (ps)  Basis
+=======================  =======================================  =====  ===========  =====
+Chain inputs             ``frag_in_word``, ``shd_in_word``,       in     open         open
+                         ``drn_in_word``, ``tag_in_word``
+Chain outputs            ``frag_out_word``, ``shd_out_word``,     out    open         open
+                         ``drn_out_word``, ``tag_out_word``
+SRAM address and write   ``*_ren``, ``*_raddr``, ``*_wen``,       out    open         open
+                         ``*_waddr``, ``*_wdata``, ``*_wmask``
+SRAM read data           ``*_rdata``                              in     open         open
+Pass result              ``pass_found``                           out    open         open
+Reset and position       ``rst_n``, ``slice_id``                  in     open         open
+Scan (mode ``shift``)    ``scan_en``, ``scan_in``, ``scan_out``   both   open         open
+=======================  =======================================  =====  ===========  =====
+
+12. Measured figures
+====================
+
+The figures of this specification that rest on estimates are set against
+their measured values in the following table. The measured column is filled
+in from synthesis and placement runs, and until then it is open.
+
+====================================  =====================  ==========
+Figure                                Estimate               Measured
+====================================  =====================  ==========
+Slice cells                           39,000                 open
+Slice cell area                       4,400 um2              open
+Slice registers                       4,600                  open
+Slice outline                         54.000 x 133.92 um     open
+Slice starting utilization            60.8%                  open
+Top cells                             18,000                 open
+Top registers                         4,200 and control      open
+Cells in all                          330,000                open
+Top core                              507.6 x 215 um         open
+SRAM read data path at SS             563 ps                 open
+SRAM address and write path at SS     528 ps                 open
+====================================  =====================  ==========
