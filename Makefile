@@ -1,0 +1,159 @@
+# ============================================================================
+# Makefile : synthesis and layout stages of each level
+# ============================================================================
+# make STAGE-LEVEL runs one stage and those before it that are out of date,
+# for example make place-slice or make synth-top. LANES=1 builds the slice
+# with one blend lane from a copy of the package, in its own folder.
+
+include tools/tools.mk
+
+LEVELS := slice top
+STAGES := synth floorplan scan pdn place repair detail image views
+
+.PHONY: all help $(foreach level,$(LEVELS),$(addsuffix -$(level),$(STAGES)))
+
+all: detail-slice image-slice
+
+help:
+	@echo "targets: STAGE-LEVEL, STAGE in $(STAGES), LEVEL in $(LEVELS)"
+
+$(addsuffix -slice,$(STAGES)):
+	@$(MAKE) --no-print-directory LEVEL=slice $(@:-slice=)
+
+$(addsuffix -top,$(STAGES)):
+	@$(MAKE) --no-print-directory LEVEL=top $(@:-top=)
+
+ifneq ($(LEVEL),)
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR             := $(PLATFORM_DIR)/lib/NLDM
+
+vt_tag      = $(patsubst %VT,%,$(1))
+corner_libs = $(foreach vt,$(2),\
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+cell_lefs   = $(foreach vt,$(1),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+
+ARRAY_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+ARRAY_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
+
+# ----------------------------------------------------------------------------
+# Level
+# ----------------------------------------------------------------------------
+export DESIGN_NAME := tasu_$(LEVEL)
+include flow/$(DESIGN_NAME).mk
+
+ifneq ($(LANES),)
+export LEVEL_DIR := build/$(LEVEL)_lanes$(LANES)
+else
+export LEVEL_DIR := build/$(LEVEL)
+endif
+
+DESIGN_JSON := designs/$(DESIGN_NAME).json
+ifneq ($(wildcard $(DESIGN_JSON)),)
+RTL_SOURCES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+else
+RTL_SOURCES := rtl/tasu_pkg.sv $(filter-out rtl/tasu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+ifneq ($(LANES),)
+export RTL_FILES := $(patsubst rtl/tasu_pkg.sv,$(LEVEL_DIR)/rtl/tasu_pkg.sv,$(RTL_SOURCES))
+else
+export RTL_FILES := $(RTL_SOURCES)
+endif
+
+export SDC_FILE       := constraints/$(DESIGN_NAME).func.sdc
+export SHIFT_SDC_FILE := constraints/$(DESIGN_NAME).shift.sdc
+
+export TECH_LEF  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF    := $(call cell_lefs,$(PNR_VTS))
+export LIB_FILES := $(call corner_libs,SS,$(PNR_VTS))
+export THREADS SYNTH_EFFORT
+
+export SYNTH_LIB_FILES := $(call corner_libs,SS,$(SYNTH_VTS))
+
+# Synthesis leaves out the kit's thin cells, negative-edge, reset and latch
+# cells, DFFHQx4 (no scan twin) and the scan flops, which are swapped in after
+# the floorplan. Layout may size the scan flops but adds no clock gate.
+export DONT_USE_CELLS     := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+export PNR_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICG*
+
+LOGS    := $(LEVEL_DIR)/logs
+REPORTS := $(LEVEL_DIR)/reports
+
+$(LEVEL_DIR) $(LOGS) $(REPORTS) $(LEVEL_DIR)/rtl:
+	mkdir -p $@
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(LEVEL_DIR)/rtl/tasu_pkg.sv: rtl/tasu_pkg.sv | $(LEVEL_DIR)/rtl
+	sed -e 's/\(parameter int BLEND_LANES *= *\)[0-9]*/\1$(LANES)/' $< > $@
+	grep -q 'BLEND_LANES *= *$(LANES);' $@
+
+$(LEVEL_DIR)/1_synth.v: $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(BLOCK_LIB_FILES) | $(LOGS) $(REPORTS)
+	$(call run_synth,$(LOGS)/1_synth.log) || (tail -20 $(LOGS)/1_synth.log; false)
+	@grep -h -A3 "^Cells\|cells" $(REPORTS)/1_synth.results.rpt | head -8
+
+synth: $(LEVEL_DIR)/1_synth.v
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# $(call layout_stage,NUMBER_NAME,PREVIOUS,SCRIPT)
+define layout_stage
+$(LEVEL_DIR)/$(1).odb: $(2) $(3) flow/load.tcl flow/report.tcl $(SDC_FILE) flow/$(DESIGN_NAME).mk
+	$$(call run_pnr,$(3),$(LOGS)/$(1).log) || (tail -20 $(LOGS)/$(1).log; false)
+	@cat $(REPORTS)/$(1).summary.rpt
+endef
+
+$(eval $(call layout_stage,2_floorplan,$(LEVEL_DIR)/1_synth.v,flow/floorplan.tcl))
+$(eval $(call layout_stage,3_scan,$(LEVEL_DIR)/2_floorplan.odb,flow/scan.tcl))
+$(eval $(call layout_stage,4_pdn,$(LEVEL_DIR)/3_scan.odb,flow/pdn.tcl))
+$(eval $(call layout_stage,5_place,$(LEVEL_DIR)/4_pdn.odb,flow/place.tcl))
+$(eval $(call layout_stage,6_repair,$(LEVEL_DIR)/5_place.odb,flow/repair.tcl))
+$(eval $(call layout_stage,7_detail,$(LEVEL_DIR)/6_repair.odb,flow/detail.tcl))
+
+$(LEVEL_DIR)/2_floorplan.odb: $(PIN_SCRIPT)
+$(LEVEL_DIR)/6_repair.odb: $(ELECTRICAL_REPAIR_TCL) $(LATE_SETUP_REPAIR_TCL)
+
+floorplan: $(LEVEL_DIR)/2_floorplan.odb
+scan:      $(LEVEL_DIR)/3_scan.odb
+pdn:       $(LEVEL_DIR)/4_pdn.odb
+place:     $(LEVEL_DIR)/5_place.odb
+repair:    $(LEVEL_DIR)/6_repair.odb
+detail:    $(LEVEL_DIR)/7_detail.odb
+
+# ----------------------------------------------------------------------------
+# Picture and timing views
+# ----------------------------------------------------------------------------
+OPENROAD ?= openroad
+
+$(LEVEL_DIR)/$(DESIGN_NAME).png: $(LEVEL_DIR)/7_detail.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/image.tcl > $(LOGS)/image.log 2>&1
+
+image: $(LEVEL_DIR)/$(DESIGN_NAME).png
+
+VIEW_CORNERS := SS TT FF
+
+$(LEVEL_DIR)/views/$(DESIGN_NAME).%.lib: $(LEVEL_DIR)/7_detail.odb flow/views.tcl flow/load.tcl
+	@mkdir -p $(LEVEL_DIR)/views
+	@echo "views at $*"
+	@VIEW_CORNER=$* LIB_FILES="$(call corner_libs,$*,$(PNR_VTS))" \
+	  $(call run_pnr,flow/views.tcl,$(LOGS)/views_$*.log) || (tail -20 $(LOGS)/views_$*.log; false)
+
+views: $(foreach corner,$(VIEW_CORNERS),$(LEVEL_DIR)/views/$(DESIGN_NAME).$(corner).lib)
+
+# The top's synthesis reads the slice's views.
+build/slice/views/%:
+	@$(MAKE) --no-print-directory LEVEL=slice $@
+
+.PHONY: synth floorplan scan pdn place repair detail image views
+
+endif

@@ -1,0 +1,63 @@
+# ============================================================================
+# floorplan.tcl : outline, rows, tracks, pins and taps
+# ============================================================================
+
+set stage_input $::env(LEVEL_DIR)/1_synth.v
+source flow/load.tcl
+
+# ----------------------------------------------------------------------------
+# Cell area with scan flops
+# ----------------------------------------------------------------------------
+# The flops are swapped for their scan twins after the floorplan, so the core
+# is sized for the twins' area.
+set db        [ord::get_db]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} [$master getName] -> size vt]} {
+    set master [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# The core is sized for the starting utilization and aspect ratio, in whole
+# sites and rows, with a margin to the die edge that keeps the supply straps
+# clear of the pins.
+foreach lib [$db getLibs] {
+  if {[set site [$lib findSite asap7sc7p5t]] ne "NULL"} break
+}
+set site_width  [expr {double([$site getWidth]) / $dbu}]
+set row_height  [expr {double([$site getHeight]) / $dbu}]
+set margin      $::env(CORE_MARGIN)
+
+set core_area   [expr {$cell_area / $::env(CORE_UTILIZATION)}]
+set core_width  [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
+set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
+
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
+
+puts [format "cell area with scan flops %.1f um2, core %.3f x %.3f um" $cell_area $core_width $core_height]
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+source $::env(PIN_SCRIPT)
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+tapcell -distance $::env(TAP_DISTANCE) \
+  -tapcell_master $::env(TAP_CELL) \
+  -endcap_master  $::env(TAP_CELL)
+
+set stage 2_floorplan
+source flow/report.tcl

@@ -1,0 +1,42 @@
+# ============================================================================
+# tasu_slice.mk : slice settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH_VTS              := LVT RVT
+export BLOCK_LIB_FILES :=
+
+# ----------------------------------------------------------------------------
+# Libraries and layers in layout
+# ----------------------------------------------------------------------------
+PNR_VTS                := LVT RVT SLVT
+export MACRO_LEFS      :=
+export MACRO_LIB_FILES :=
+export ROUTING_LAYERS  := M2-M6
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+export CORE_UTILIZATION  := 0.62
+export CORE_ASPECT_RATIO := 2.5
+export CORE_MARGIN       := 1.08
+export PIN_SCRIPT        := flow/tasu_slice.pins.tcl
+export TAP_CELL          := TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE      := 25
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# Straps as width, spacing, pitch and offset in um. The pin plan keeps the
+# chain and array pins off their tracks.
+export PDN_M5_STRAPS := 0.12 0.072 5.4 0.300
+export PDN_M6_STRAPS := 0.288 0.096 5.4 0.513
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY := 0.70
+export SETUP_MARGIN  := 0
+export STITCH_STRIP  := 5.4
