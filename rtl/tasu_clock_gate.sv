@@ -1,0 +1,19 @@
+// ============================================================================
+// tasu_clock_gate.sv : leaf clock gate over the kit cell
+// ============================================================================
+
+module tasu_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_cell (
+    .ENA  (enable),
+    .SE   (test_enable),
+    .CLK  (clk),
+    .GCLK (gated_clk)
+  );
+
+endmodule
