@@ -97,8 +97,8 @@ Port                 Dir    Width    Function
 ``drn_pixel``        out    8        pixel index within the tile
 ``drn_rgba``         out    256      four subsample colors
 ``scan_en``          in     1        scan shift enable, 0 in functional mode
-``scan_in``          in     72       scan chain inputs
-``scan_out``         out    72       scan chain outputs
+``scan_in``          in     90       scan chain inputs
+``scan_out``         out    90       scan chain outputs
 ===================  =====  =======  ==================================================
 
 The fragment, shaded return and tag ports lie on the west edge, the drain
@@ -359,8 +359,8 @@ Port                                  Dir    Width   Function
 ``rst_n``                             in     1       reset from the top's first reset register
 ``slice_id``                          in     3       position in the row, tied by the top
 ``pass_found``                        out    1       a sample found a layer in this pass
-``scan_en``, ``scan_in``              in     1, 8    scan
-``scan_out``                          out    8       scan
+``scan_en``, ``scan_in``              in     1, 10   scan
+``scan_out``                          out    10      scan
 ``frag_in_word``, ``frag_out_word``   in/out 559     fragment chain, west to east
 ``shd_in_word``, ``shd_out_word``     in/out 281     shaded chain, west to east
 ``drn_in_word``, ``drn_out_word``     in/out 266     drain chain, west to east

@@ -667,21 +667,22 @@ asynchronous reset, which is why the reset is synchronous. The chains are
 stitched after placement, by location, within one slice or within the top,
 so no chain crosses a slice edge. In the RTL ``scan_out`` is tied low.
 
-The chains and their ports are listed in the following table.
+The chains and their ports are listed in the following table. The chain
+count of each level was set from the register count of its first synthesis
+(5,286 registers in a slice and 4,973 in the top), so that no chain holds
+more than 600 registers.
 
-===========  ======  ==========================  ==================================
-Level        Chains  Ports                       Capacity at 600 registers a chain
-===========  ======  ==========================  ==================================
-slice ``n``  8       ``scan_in[8n +: 8]``,       4,800 registers, against about
-                     ``scan_out[8n +: 8]``       4,600 planned
-top          8       ``scan_in[71:64]``,         4,800 registers, against about
-                     ``scan_out[71:64]``         4,200 in wide registers alone
-===========  ======  ==========================  ==================================
+===========  ======  ============================  ====================
+Level        Chains  Ports                         Registers a chain
+===========  ======  ============================  ====================
+slice ``n``  10      ``scan_in[10n +: 10]``,       about 530
+                     ``scan_out[10n +: 10]``
+top          10      ``scan_in[89:80]``,           about 500
+                     ``scan_out[89:80]``
+===========  ======  ============================  ====================
 
-The shift clock is 100 MHz, so a full chain of 600 registers shifts in 6 us.
-The slice and top chain counts are fixed in ``tasu_pkg``. If synthesis gives
-either level more than 4,800 registers, the chain count and the width of the
-scan ports must grow.
+The shift clock is 100 MHz, so a chain of 600 registers shifts in 6 us.
+The chain counts are fixed in ``tasu_pkg``.
 
 10. Power grid
 ==============

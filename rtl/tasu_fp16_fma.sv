@@ -124,8 +124,8 @@ module tasu_fp16_fma (
   // --------------------------------------------------------------------------
   // Prepare register
   // --------------------------------------------------------------------------
-  logic [10:0] prepared_multiplicand;
-  logic [10:0] prepared_single;
+  logic [9:0]  prepared_multiplicand;
+  logic [9:0]  prepared_single;
   logic [12:0] prepared_triple;
   logic [10:0] prepared_addend;
   logic [5:0]  prepared_shift;
@@ -136,8 +136,8 @@ module tasu_fp16_fma (
   logic [15:0] prepared_special_result;
 
   always_ff @(posedge prepare_clk) begin
-    prepared_multiplicand <= {1'b1, multiplicand[9:0]};
-    prepared_single <= multiplier_significand;
+    prepared_multiplicand <= multiplicand[9:0];
+    prepared_single <= multiplier[9:0];
     prepared_triple <= {2'b00, multiplier_significand} + {1'b0, multiplier_significand, 1'b0};
     prepared_addend <= addend_zero ? 11'd0 : {1'b1, addend[9:0]};
     prepared_shift <= shift;
@@ -177,12 +177,20 @@ module tasu_fp16_fma (
   logic [2:0][21:0] level2;
   logic [1:0][21:0] level3;
 
+  // Both hidden bits are 1 on this path, because a zero operand takes the
+  // special result, so they are not registered.
+  logic [10:0] single;
+  logic [11:0] multiplicand_digits;
+
+  assign single = {1'b1, prepared_single};
+  assign multiplicand_digits = {2'b01, prepared_multiplicand};
+
   always_comb begin
     for (int row = 0; row < 6; row++) begin
-      case (row == 5 ? {1'b0, prepared_multiplicand[10]} : prepared_multiplicand[2 * row +: 2])
+      case (multiplicand_digits[2 * row +: 2])
         2'd0:    partial[row] = 22'd0;
-        2'd1:    partial[row] = 22'(prepared_single) << (2 * row);
-        2'd2:    partial[row] = 22'(prepared_single) << (2 * row + 1);
+        2'd1:    partial[row] = 22'(single) << (2 * row);
+        2'd2:    partial[row] = 22'(single) << (2 * row + 1);
         default: partial[row] = 22'(prepared_triple) << (2 * row);
       endcase
     end

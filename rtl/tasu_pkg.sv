@@ -11,8 +11,8 @@ package tasu_pkg;
   parameter int SLICES            = 8;
   parameter int QUADS             = 64;
   parameter int SAMPLES           = 16;
-  parameter int SLICE_SCAN_CHAINS = 8;
-  parameter int TOP_SCAN_CHAINS   = 8;
+  parameter int SLICE_SCAN_CHAINS = 10;
+  parameter int TOP_SCAN_CHAINS   = 10;
   parameter int SCAN_CHAINS       = SLICES * SLICE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // --------------------------------------------------------------------------

@@ -11,9 +11,9 @@ module tasu_slice (
   // The scan chains are stitched after placement, so scan_in has no load
   // here and scan_out is tied low.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [7:0]                   scan_in,
+  input  logic [tasu_pkg::SLICE_SCAN_CHAINS-1:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [7:0]                   scan_out,
+  output logic [tasu_pkg::SLICE_SCAN_CHAINS-1:0] scan_out,
 
   input  logic [tasu_pkg::FRAG_W-1:0]  frag_in_word,
   output logic [tasu_pkg::FRAG_W-1:0]  frag_out_word,
@@ -78,7 +78,7 @@ module tasu_slice (
   // --------------------------------------------------------------------------
   // Scan
   // --------------------------------------------------------------------------
-  assign scan_out = 8'd0;
+  assign scan_out = '0;
 
   // ==========================================================================
   // Fragment chain and peel

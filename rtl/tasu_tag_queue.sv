@@ -76,7 +76,15 @@ module tasu_tag_queue (
   logic [15:0]  mask_fill;
   logic [255:0] id_fill;
 
-  assign head = entries[read_index] & {34{occupied}};
+  // The index stops at DEPTH - 1, so the select covers the entries alone.
+  always_comb begin
+    head = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (occupied && read_index == 5'(entry)) begin
+        head = entries[entry];
+      end
+    end
+  end
 
   always_comb begin
     mask_fill = '0;
