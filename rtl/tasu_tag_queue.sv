@@ -86,11 +86,14 @@ module tasu_tag_queue (
     end
   end
 
+  // Each slot is written with a constant index, because a part-select on
+  // the left by slice_id is read by some tools as a shift that can fill
+  // with unknown bits.
   always_comb begin
-    mask_fill = '0;
-    id_fill = '0;
-    mask_fill[2 * slice_id +: 2] = head[33:32];
-    id_fill[32 * slice_id +: 32] = head[31:0];
+    for (int slot = 0; slot < tasu_pkg::SLICES; slot++) begin
+      mask_fill[2 * slot +: 2] = (slice_id == 3'(slot)) ? head[33:32] : 2'b00;
+      id_fill[32 * slot +: 32] = (slice_id == 3'(slot)) ? head[31:0] : 32'd0;
+    end
   end
 
   // Data fields tile, quad, mask and id
