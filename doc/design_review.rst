@@ -20,11 +20,11 @@ or run that covers it.
 ====  ==============================================  ========  ==============================================  ========================
 Id    Failing case                                    Severity  Fix                                             Covered by
 ====  ==============================================  ========  ==============================================  ========================
-R1    Short tiles back to back (16 quads, one pass)   serious   Each tile buffer steps through free, peeling,   test=short_tiles
+R1    Short tiles back to back (16 quads, one pass)   serious   Each tile buffer steps through free, peeling,   test=shorttiles
       let the first blends of tile N+2 reach buffer             waiting, draining and free. A first quad
       0 about 115 cycles before tile N had drained              waits until its buffer is free, and tiles
       from it, so tile N drained wrong colors.                  drain in order.
-R2    With one shaded color per pixel, a pixel on     serious   Dispatch returns one shaded quad for each       test=two_prims
+R2    With one shaded color per pixel, a pixel on     serious   Dispatch returns one shaded quad for each       test=twoprim
       the edge between two triangles (tag 10 on                 primitive, masked to its samples. The drain
       samples 0 and 1, tag 11 on samples 2 and 3)               waits until the samples returned match the
       got a wrong color on two samples.                         samples sent.
@@ -36,12 +36,12 @@ R3    A tag sweep after each pass held                serious   The tags of pass
       only.                                                     a quad is offered.
 R4    Drain slots read the color arrays in all        serious   One drain command for each position, 64 a       test=workload
       slices once for each of the 256 pixels of a               tile, with each slice holding its two colors    (``blend_rate_pct``),
-      tile, which halved the blend rate during a                until its pixel passes. Drains take idle        test=short_tiles
+      tile, which halved the blend rate during a                until its pixel passes. Drains take idle        test=shorttiles
       drain. The blend figure left drain slots out.             cycles and at least one cycle in eight.
                                                                 ``blend_rate_pct`` counts drain slots and
                                                                 hazard holds as lost.
-R5    Balanced to the slice clock pins, the top       serious   Each slice clock pin is given the insertion     slice placement run,
-      registers ran early by the insertion delay of             delay from the timing views of the slice, and   top placement run
+R5    Balanced to the slice clock pins, the top       serious   Each slice clock pin is given the insertion     top clock tree run
+      registers ran early by the insertion delay of             delay from the timing views of the slice, and   (open)
       a slice (about 200 to 250 ps at SS). On the               the top registers and SRAMs are balanced to
       hops between the top and slices 0 and 7 this              the slice registers. These hops join the
       broke the 120 ps skew limit and needed hold               40 ps skew budget.
@@ -58,22 +58,22 @@ R7    After a reset of the unit alone while           serious   On a reset of th
       eight new credits for stale quads, which                  credit counts, as the interface requires.
       landed in buffer 0 of the next tile and upset
       its sample count.
-R8    An early SRAM clock of 60 ps built from         minor     The offset is set at the fast corner, at        top placement run
-      buffers shrinks to about 33 ps at FF, which               least 60 ps there and about 110 ps at SS.
+R8    An early SRAM clock of 60 ps built from         minor     The offset is set at the fast corner, at        top clock tree run
+      buffers shrinks to about 33 ps at FF, which               least 60 ps there and about 110 ps at SS.       (open)
       leaves -2 to +8 ps against the 50 ps hold of              The address and write paths give up the
       the arrays (55 ps derated).                               offset from their setup time.
-R9    A sweep request in the slot right after the     minor     Sweeps start after the pass answer, at edge     test=pass_limit,
-      last quad of a pass read ``kt`` in slice 7 at             17 or later, well after the last write at       test=review_cases
+R9    A sweep request in the slot right after the     minor     Sweeps start after the pass answer, at edge     test=passlimit
+      last quad of a pass read ``kt`` in slice 7 at             17 or later, well after the last write at
       the edge of that quad's write and sent an old             edge 13 (S2).
       tag.
 R10   A hazard scoreboard that compared sample        minor     The scoreboard compares tile, position and      test=workload
       masks alone held full-coverage quads at                   sample.                                         (``blend_rate_pct``)
       different positions to one per 5 or 6 cycles.
-R11   Under tag credit starvation (16 credits, then   minor     The bound is stated as 96 cycles with a credit  test=tag_starve
+R11   Under tag credit starvation (16 credits, then   minor     The bound is stated as 96 cycles with a credit  test=starve
       one every 4 cycles) a sweep held                          free in every cycle, plus any wait for
       ``frag_ready`` low for about 225 cycles,                  credits.
       beyond the stated 96.
-R12   A configuration word in mid-tile (limit 4       minor     The word is held pending and is loaded at the   test=pass_limit
+R12   A configuration word in mid-tile (limit 4       minor     The word is held pending and is loaded at the   test=passlimit
       changed to 2 during pass 3) ended the tile                first quad of the next tile. The limit resets
       early or never, although it should apply from             to 8, and 0 stands for 16.
       the next tile.
@@ -87,27 +87,27 @@ counts and the port budgets were worked through as well, and held.
 =================================
 
 A second review worked four cases through the design after the fixes above.
-The following table gives each case with its outcome in this design. Cases a
-to d of ``test=review_cases`` are S1 to S4.
+The following table gives each case with its outcome in this design and the
+bench run that holds the case.
 
 ====  ==============================================  ========  ==============================================  ========================
 Id    Failing case                                    Severity  Outcome                                         Covered by
 ====  ==============================================  ========  ==============================================  ========================
-S1    A tile could start draining before its last     serious   Fixed. A buffer drains only when peeling and    test=review_cases (a)
+S1    A tile could start draining before its last     serious   Fixed. A buffer drains only when peeling and    test=shorttiles
       layers were sent or blended. In a tile of one             sweeps are done, the closing word has left,
       quad the answer comes at edge 17 while its                no tag word of the tile is on the chain, the
       tag word leaves at about edge 22, and both                sample counts match and the last blend
       sample counts are still 0.                                command issued at least ``BLEND_LOOP``
                                                                 cycles earlier.
-S2    The sweep after a tile that ends at its pass    none      No fault. The sweep follows the answer at       test=review_cases (b)
+S2    The sweep after a tile that ends at its pass    none      No fault. The sweep follows the answer at       test=passlimit
       limit could read tags before the last quad                edge 17 or later, while the last write to
       wrote them (limit 1, last quad at the first               ``kt`` is taken at edge 13 (slice 7 holds the
       position swept).                                          quad at edge 9).
-S3    ``tag_last`` had no definition.                 minor     Fixed. The closing word carries ``tag_last``    test=review_cases (c)
+S3    ``tag_last`` had no definition.                 minor     Fixed. The closing word carries ``tag_last``    test=empty
                                                                 and an empty mask, uses a credit, is not
                                                                 dropped and follows all words of the tile.
-S4    The number of tag credits was not agreed with   minor     Fixed. At most 64 credits may be outstanding,   test=review_cases (d),
-      dispatch.                                                 held in a 7-bit counter. 32 credits give full   test=tag_starve
+S4    The number of tag credits was not agreed with   minor     Fixed. At most 64 credits may be outstanding,   test=credits,
+      dispatch.                                                 held in a 7-bit counter. 32 credits give full   test=starve
                                                                 rate with a dispatch that returns each credit
                                                                 within 8 cycles.
 ====  ==============================================  ========  ==============================================  ========================

@@ -157,7 +157,7 @@ limit is 8 after reset.
 ``frag_ready`` is low in the following cases:
 
 * while the ports are in reset (section 7);
-* from the edge after a pass's last quad is transferred until the answer and
+* from the edge at which a pass's last quad is transferred until the answer and
   the tag sweep that follows it (section 4.3) have been issued;
 * between tiles, until the tile buffer of the next tile is free (section 6).
 
@@ -352,23 +352,23 @@ Sweep after the last quad              A sweep request follows the answer, so it
 ``tasu_slice`` has the ports in the following table. Each chain word is a
 packed vector whose fields are given in section 9.2.
 
-====================================  =====  ======  ================================================
-Port                                  Dir    Width   Function
-====================================  =====  ======  ================================================
-``clk``                               in     1       core clock
-``rst_n``                             in     1       reset from the top's first reset register
-``slice_id``                          in     3       position in the row, tied by the top
-``pass_found``                        out    1       a sample found a layer in this pass
-``scan_en``, ``scan_in``              in     1, 10   scan
-``scan_out``                          out    10      scan
-``frag_in_word``, ``frag_out_word``   in/out 559     fragment chain, west to east
-``shd_in_word``, ``shd_out_word``     in/out 281     shaded chain, west to east
-``drn_in_word``, ``drn_out_word``     in/out 266     drain chain, west to east
-``tag_in_word``, ``tag_out_word``     in/out 280     tag chain, east to west
-``kd0_*``, ``kd1_*``                  both   146     key-depth arrays, group mask of 2
-``kt_*``                              both   148     tag array, group mask of 4
-``col0_*``, ``col1_*``                both   144     color arrays, whole-word writes
-====================================  =====  ======  ================================================
+====================================  ======  ======  ================================================
+Port                                  Dir     Width   Function
+====================================  ======  ======  ================================================
+``clk``                               in      1       core clock
+``rst_n``                             in      1       reset from the top's first reset register
+``slice_id``                          in      3       position in the row, tied by the top
+``pass_found``                        out     1       a sample found a layer in this pass
+``scan_en``, ``scan_in``              in      1, 10   scan
+``scan_out``                          out     10      scan
+``frag_in_word``, ``frag_out_word``   in/out  559     fragment chain, west to east
+``shd_in_word``, ``shd_out_word``     in/out  281     shaded chain, west to east
+``drn_in_word``, ``drn_out_word``     in/out  266     drain chain, west to east
+``tag_in_word``, ``tag_out_word``     in/out  280     tag chain, east to west
+``kd0_*``, ``kd1_*``                  both    146     key-depth arrays, group mask of 2
+``kt_*``                              both    148     tag array, group mask of 4
+``col0_*``, ``col1_*``                both    144     color arrays, whole-word writes
+====================================  ======  ======  ================================================
 
 Each array port set has ``ren``, ``raddr[6:0]``, ``rdata[63:0]`` (input),
 ``wen``, ``waddr[6:0]``, ``wdata[63:0]`` and, on ``kd0``, ``kd1`` and ``kt``,
@@ -433,7 +433,7 @@ Blend writes                                       by edge ``h + 6`` (``h + 7`` 
                                                    sample needs a hop cycle of ``h + BLEND_LOOP``
                                                    or more (6, or 7 at one lane)
 Drain command reads ``col0``, ``col1``             address at edge ``h + 1``
-Drain slot of pixel ``m`` at ``drn_in_word``      cycle ``h + 2 + m``
+Drain slot of pixel ``m`` at ``drn_in_word``       cycle ``h + 2 + m``
 =================================================  ==========================================
 
 The tag FIFO holds 20 entries, enough for the round trip from slice 0 to the
