@@ -107,6 +107,9 @@ budget is 320 ps on ``frag_*`` and 360 ps on ``shd_*``, and the output budget
 is 320 ps on ``tag_*`` and ``frag_*`` outputs and 290 ps on ``drn_*``. Every
 output comes straight from a register.
 
+Data inputs are read only in a cycle where their valid input is high, and
+are ignored otherwise.
+
 The data outputs of the tag and drain interfaces, and ``frag_pass_again``,
 change only at an edge after which their valid signal is high, and hold
 their value while it is low. Their value before the first valid word after reset is
