@@ -27,3 +27,15 @@ run_pnr = $(PNR) -log $(2) -exit $(1) > /dev/null
 # Options that only laypnr has, which the layout scripts take from these files.
 export ELECTRICAL_REPAIR_TCL := tools/hooks/electrical_repair.tcl
 export LATE_SETUP_REPAIR_TCL := tools/hooks/late_setup_repair.tcl
+export CLOCK_TREE_TCL        := tools/hooks/clock_tree.tcl
+export ROUTED_REPAIR_TCL     := tools/hooks/routed_repair.tcl
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# The checks use fewer threads than the flow, because they run beside it.
+EQUIV_THREADS ?= 4
+EQUIV_BUDGET  ?= 3600
+
+# $(call run_equiv,OPTIONS)
+run_equiv = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET=$(EQUIV_BUDGET) tools/equiv.sh $(1)

@@ -1,0 +1,145 @@
+#!/usr/bin/env bash
+# ============================================================================
+# scan_flush.sh : scan chain flush of a level's netlist in Poppy
+# ============================================================================
+# Usage: tools/scan_flush.sh slice|top [--broken]
+#   --broken  flushes a copy of the netlist in which one SI pin skips a flop,
+#             and passes only if the bench fails on it
+
+set -euo pipefail
+
+cd "$(dirname "$0")/.."
+
+level=${1:-}
+broken=0
+case "$level" in
+  slice|top) ;;
+  *) echo "usage: $0 slice|top [--broken]" >&2; exit 2 ;;
+esac
+case "${2:-}" in
+  --broken) broken=1 ;;
+  "") ;;
+  *) echo "usage: $0 slice|top [--broken]" >&2; exit 2 ;;
+esac
+
+threads=${THREADS:-4}
+name=scan_flush_$level
+[ "$broken" = 1 ] && name=${name}_broken
+out=build/verif/scan_flush/$level
+mkdir -p "$out"
+start=$(date +%s.%N)
+
+fail() {
+  printf 'FAIL %s %6.1f s  %s\n' "$name" "$(echo "$(date +%s.%N) - $start" | bc)" "$1"
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+platform=$FLOW_HOME/platforms/asap7
+cells=$platform/verilog/stdcell
+
+# The kit models only the RVT cells. The LVT and SLVT cells behave the same
+# and get run-time copies under their own names. empty.v holds the tap, fill
+# and decap cells.
+models="$(ls "$cells"/asap7sc7p5t_*_RVT_*.v | tr '\n' ' ') $cells/empty.v"
+mkdir -p "$out/cells"
+for vt in L SL; do
+  for file in "$cells"/asap7sc7p5t_*_RVT_*.v "$cells/empty.v"; do
+    copy=$out/cells/$(basename "$file" .v)_$vt.v
+    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "$file" > "$copy"
+    models="$models $copy"
+  done
+done
+
+# ----------------------------------------------------------------------------
+# Netlists
+# ----------------------------------------------------------------------------
+# The final netlist of a level, or else one written from its newest DEF with
+# stitched chains.
+lefs="$platform/lef/asap7_tech_1x_201209.lef $platform/lef/fakeregfile_128x64.lef"
+for vt in L R SL; do
+  lefs="$lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef"
+done
+
+netlist_of() {
+  local of=$1
+  if [ -f "build/$of/final.v" ]; then
+    echo "build/$of/final.v"
+    return 0
+  fi
+  local stage
+  for stage in 10_droute 9_groute 8_cts 7_detail 6_repair 5_place; do
+    if [ -f "build/$of/$stage.def" ]; then
+      local written=build/verif/scan_flush/$of/$stage.v
+      mkdir -p "build/verif/scan_flush/$of"
+      if [ ! -f "$written" ] || [ "build/$of/$stage.def" -nt "$written" ]; then
+        local extra=""
+        [ "$of" = top ] && extra=build/slice/views/tasu_slice.lef
+        NETLIST_LEFS="$lefs $extra" NETLIST_DEF="build/$of/$stage.def" NETLIST_OUT="$written" \
+          openroad -no_splash -threads "$threads" -exit scripts/scan_netlist.tcl \
+          > "build/verif/scan_flush/$of/$stage.netlist.log" 2>&1 || return 1
+      fi
+      echo "$written"
+      return 0
+    fi
+  done
+  return 1
+}
+
+netlist=$(netlist_of "$level") || fail "no netlist of the $level with stitched chains (build/$level/final.v or a DEF from 5_place on)"
+netlists=$netlist
+if [ "$level" = top ]; then
+  slice_netlist=$(netlist_of slice) || fail "no netlist of the slice"
+  netlists="$netlist $slice_netlist"
+  models="$models models/fakeregfile_128x64.sv"
+fi
+echo "netlist $netlists"
+
+# ----------------------------------------------------------------------------
+# Chains and wrapper
+# ----------------------------------------------------------------------------
+broken_option=""
+[ "$broken" = 1 ] && broken_option="--broken $out/broken.v"
+python3 scripts/scan_chains.py --top "tasu_$level" --out "$out" $broken_option $netlists \
+  | tee "$out/chains.log" || fail "the chains do not trace, see $out/chains.log"
+
+simulated=$netlists
+[ "$broken" = 1 ] && simulated=$(echo "$netlists" | sed "s#^$netlist#$out/broken.v#")
+
+# ----------------------------------------------------------------------------
+# Flush
+# ----------------------------------------------------------------------------
+# The cells run without their timing, so the run is cycle based.
+log=$out/${name}.log
+status=0
+poppy sim -nospecify $models $simulated "$out/scan_flush_dut.sv" tests/scan_flush_tb.sv \
+  --top scan_flush_tb --seed 1 --threads "$threads" --cache "$out/cache" > "$log" 2>&1 || status=$?
+seconds=$(echo "$(date +%s.%N) - $start" | bc)
+grep -h "^INFO" "$log" || true
+
+passed=0
+if [ "$status" = 0 ] && [ "$(tail -n 1 "$log")" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+  passed=1
+fi
+
+if [ "$broken" = 0 ]; then
+  if [ "$passed" = 1 ]; then
+    printf 'PASS %s %6.1f s  %s\n' "$name" "$seconds" "$log"
+    exit 0
+  fi
+  grep -h "BENCH FAIL" "$log" | head -5 || tail -n 5 "$log"
+  printf 'FAIL %s %6.1f s  %s\n' "$name" "$seconds" "$log"
+  exit 1
+fi
+
+# The broken copy must fail at scan_out and nowhere else.
+if [ "$passed" = 0 ] && grep -q "BENCH FAIL scan_flush chain" "$log"; then
+  grep -h "BENCH FAIL" "$log" | head -3
+  printf 'PASS %s %6.1f s  the moved SI was found  %s\n' "$name" "$seconds" "$log"
+  exit 0
+fi
+tail -n 5 "$log"
+printf 'FAIL %s %6.1f s  the moved SI was not found  %s\n' "$name" "$seconds" "$log"
+exit 1
