@@ -8,7 +8,7 @@
 include tools/tools.mk
 
 LEVELS := slice top
-STAGES := synth floorplan scan pdn place repair detail image views
+STAGES := synth floorplan scan pdn place repair detail cts groute droute route gds image views
 
 .PHONY: all help $(foreach level,$(LEVELS),$(addsuffix -$(level),$(STAGES)))
 
@@ -74,6 +74,7 @@ export SHIFT_SDC_FILE := constraints/$(DESIGN_NAME).shift.sdc
 export TECH_LEF  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF    := $(call cell_lefs,$(PNR_VTS))
 export LIB_FILES := $(call corner_libs,SS,$(PNR_VTS))
+export FAST_LIB_FILES := $(call corner_libs,FF,$(PNR_VTS)) $(MACRO_FAST_LIB_FILES)
 export THREADS SYNTH_EFFORT
 
 export SYNTH_LIB_FILES := $(call corner_libs,SS,$(SYNTH_VTS))
@@ -83,6 +84,9 @@ export SYNTH_LIB_FILES := $(call corner_libs,SS,$(SYNTH_VTS))
 # the floorplan. Layout may size the scan flops but adds no clock gate.
 export DONT_USE_CELLS     := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 export PNR_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICG*
+
+# Hold repair may also use the kit's delay cells, in RVT.
+export HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 LOGS    := $(LEVEL_DIR)/logs
 REPORTS := $(LEVEL_DIR)/reports
@@ -119,9 +123,24 @@ $(eval $(call layout_stage,4_pdn,$(LEVEL_DIR)/3_scan.odb,flow/pdn.tcl))
 $(eval $(call layout_stage,5_place,$(LEVEL_DIR)/4_pdn.odb,flow/place.tcl))
 $(eval $(call layout_stage,6_repair,$(LEVEL_DIR)/5_place.odb,flow/repair.tcl))
 $(eval $(call layout_stage,7_detail,$(LEVEL_DIR)/6_repair.odb,flow/detail.tcl))
+$(eval $(call layout_stage,8_cts,$(LEVEL_DIR)/7_detail.odb,flow/cts.tcl))
+$(eval $(call layout_stage,9_groute,$(LEVEL_DIR)/8_cts.odb,flow/groute.tcl))
+$(eval $(call layout_stage,10_droute,$(LEVEL_DIR)/9_groute.odb,flow/droute.tcl))
+$(eval $(call layout_stage,11_eco,$(LEVEL_DIR)/10_droute.odb,flow/eco.tcl))
 
 $(LEVEL_DIR)/2_floorplan.odb: $(PIN_SCRIPT)
 $(LEVEL_DIR)/6_repair.odb: $(ELECTRICAL_REPAIR_TCL) $(LATE_SETUP_REPAIR_TCL)
+$(LEVEL_DIR)/8_cts.odb: $(CLOCK_TREE_TCL) $(LATE_SETUP_REPAIR_TCL)
+$(LEVEL_DIR)/9_groute.odb: $(LATE_SETUP_REPAIR_TCL)
+$(LEVEL_DIR)/11_eco.odb: $(ROUTED_REPAIR_TCL)
+
+# Each stage writes a DEF beside its database, and the last stage also writes
+# the database, DEF and netlist of the level.
+$(LEVEL_DIR)/%.def: $(LEVEL_DIR)/%.odb
+	@test -f $@
+
+$(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.def $(LEVEL_DIR)/final.v: $(LEVEL_DIR)/11_eco.odb
+	@test -f $@
 
 floorplan: $(LEVEL_DIR)/2_floorplan.odb
 scan:      $(LEVEL_DIR)/3_scan.odb
@@ -129,20 +148,40 @@ pdn:       $(LEVEL_DIR)/4_pdn.odb
 place:     $(LEVEL_DIR)/5_place.odb
 repair:    $(LEVEL_DIR)/6_repair.odb
 detail:    $(LEVEL_DIR)/7_detail.odb
+cts:       $(LEVEL_DIR)/8_cts.odb
+groute:    $(LEVEL_DIR)/9_groute.odb
+droute:    $(LEVEL_DIR)/10_droute.odb
+route:     $(LEVEL_DIR)/final.odb
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+KLAYOUT   ?= klayout
+CELL_GDS  := $(foreach vt,$(PNR_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(LEVEL_DIR)/final.gds: $(LEVEL_DIR)/final.def flow/gds.py
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(LEVEL_DIR)/final.def -rd cell_gds="$(CELL_GDS) $(MACRO_GDS)" \
+	  -rd layer_map=$(LAYER_MAP) -rd out_file=$@ > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; false)
+	@grep -h "^gds" $(LOGS)/gds.log
+
+gds: $(LEVEL_DIR)/final.gds
 
 # ----------------------------------------------------------------------------
 # Picture and timing views
 # ----------------------------------------------------------------------------
 OPENROAD ?= openroad
 
-$(LEVEL_DIR)/$(DESIGN_NAME).png: $(LEVEL_DIR)/7_detail.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/image.tcl > $(LOGS)/image.log 2>&1
+IMAGE_STAGE ?= 7_detail
+
+$(LEVEL_DIR)/$(DESIGN_NAME).png: $(LEVEL_DIR)/$(IMAGE_STAGE).def flow/image.tcl
+	IMAGE_STAGE=$(IMAGE_STAGE) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/image.tcl > $(LOGS)/image.log 2>&1
 
 image: $(LEVEL_DIR)/$(DESIGN_NAME).png
 
 VIEW_CORNERS := SS TT FF
 
-$(LEVEL_DIR)/views/$(DESIGN_NAME).%.lib: $(LEVEL_DIR)/7_detail.odb flow/views.tcl flow/load.tcl
+$(LEVEL_DIR)/views/$(DESIGN_NAME).%.lib: $(LEVEL_DIR)/final.odb flow/views.tcl flow/load.tcl
 	@mkdir -p $(LEVEL_DIR)/views
 	@echo "views at $*"
 	@VIEW_CORNER=$* LIB_FILES="$(call corner_libs,$*,$(PNR_VTS))" \
@@ -154,6 +193,28 @@ views: $(foreach corner,$(VIEW_CORNERS),$(LEVEL_DIR)/views/$(DESIGN_NAME).$(corn
 build/slice/views/%:
 	@$(MAKE) --no-print-directory LEVEL=slice $@
 
-.PHONY: synth floorplan scan pdn place repair detail image views
+.PHONY: synth floorplan scan pdn place repair detail cts groute droute route gds image views
 
+endif
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+# make equiv-LEVEL proves the last netlist of the level equal to the RTL, and
+# make equiv-LEVEL-fault shows that a copy with one gate changed fails. Neither
+# runs a stage of the flow.
+
+EQUIV_TARGETS := $(foreach level,$(LEVELS),equiv-$(level) equiv-$(level)-fault)
+
+.PHONY: $(EQUIV_TARGETS) equiv equiv-fault
+
+$(EQUIV_TARGETS):
+	@$(MAKE) --no-print-directory LEVEL=$(word 2,$(subst -, ,$@)) $(if $(filter %-fault,$@),equiv-fault,equiv)
+
+ifneq ($(LEVEL),)
+equiv:
+	@$(call run_equiv,)
+
+equiv-fault:
+	@$(call run_equiv,--fault)
 endif

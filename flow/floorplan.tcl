@@ -23,26 +23,32 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The core is sized for the starting utilization and aspect ratio, in whole
-# sites and rows, with a margin to the die edge that keeps the supply straps
-# clear of the pins.
-foreach lib [$db getLibs] {
-  if {[set site [$lib findSite asap7sc7p5t]] ne "NULL"} break
+# A level built around hardened blocks takes its outline from them, and its
+# block plan also makes the tracks and places the blocks. Any other level gets
+# a core sized for the starting utilization and aspect ratio, in whole sites
+# and rows, with a margin to the die edge that keeps the supply straps clear
+# of the pins.
+if {[info exists ::env(BLOCK_PLAN)]} {
+  source $::env(BLOCK_PLAN)
+} else {
+  foreach lib [$db getLibs] {
+    if {[set site [$lib findSite asap7sc7p5t]] ne "NULL"} break
+  }
+  set site_width  [expr {double([$site getWidth]) / $dbu}]
+  set row_height  [expr {double([$site getHeight]) / $dbu}]
+  set margin      $::env(CORE_MARGIN)
+
+  set core_area   [expr {$cell_area / $::env(CORE_UTILIZATION)}]
+  set core_width  [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
+  set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
+  set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+
+  initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+    -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
+
+  source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 }
-set site_width  [expr {double([$site getWidth]) / $dbu}]
-set row_height  [expr {double([$site getHeight]) / $dbu}]
-set margin      $::env(CORE_MARGIN)
-
-set core_area   [expr {$cell_area / $::env(CORE_UTILIZATION)}]
-set core_width  [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-
-initialize_floorplan -site asap7sc7p5t \
-  -die_area  [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
-  -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
-
-source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 
 puts [format "cell area with scan flops %.1f um2, core %.3f x %.3f um" $cell_area $core_width $core_height]
@@ -55,9 +61,13 @@ source $::env(PIN_SCRIPT)
 # ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------
+# A block plan cuts the rows around its blocks itself, so the taps cut no
+# further.
 tapcell -distance $::env(TAP_DISTANCE) \
   -tapcell_master $::env(TAP_CELL) \
-  -endcap_master  $::env(TAP_CELL)
+  -endcap_master  $::env(TAP_CELL) \
+  -halo_width_x   0 \
+  -halo_width_y   0
 
 set stage 2_floorplan
 source flow/report.tcl

@@ -1,13 +1,14 @@
 # ============================================================================
-# image.tcl : picture of the placed level
+# image.tcl : picture of the level at one stage
 # ============================================================================
-# Runs in OpenROAD without its window, from the DEF of the last stage.
+# Runs in OpenROAD without its window, from the DEF of the stage that the
+# level's settings name.
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-read_def $::env(LEVEL_DIR)/7_detail.def
+read_def $::env(LEVEL_DIR)/$::env(IMAGE_STAGE).def
 
 # Supply straps and rails are hidden so that the cells show.
 save_image -width 1200 \

@@ -17,31 +17,47 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
-# One chain for each scan_in port. The core is cut into as many bands of rows,
-# each band holding an equal share of the flops, and each chain snakes through
-# its band in strips of STITCH_STRIP um. A chain starts at its scan_in port,
-# goes from each flop's QN to the next flop's SI, and ends at its scan_out
-# port.
+# One chain for each scan_in port that nothing loads yet. At a level with
+# hardened blocks the other scan_in ports already feed the blocks' own chains.
+# The core is cut along its longer side into as many bands as chains, each
+# band holding an equal share of the flops, and each chain snakes through its
+# band in strips of STITCH_STRIP um across that side. A chain starts at its
+# scan_in port, goes from each flop's QN to the next flop's SI, and ends at its
+# scan_out port.
+set chains {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> bit]} {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      lappend chains $bit
+    }
+  }
+}
+set chains [lsort -integer $chains]
+
+# Each flop as {across along instance}, along the core's longer side.
+set core  [$block getCoreArea]
+set axis  [expr {[$core dy] >= [$core dx] ? 1 : 0}]
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lassign [$inst getLocation] x y
-    lappend flops [list $x $y $inst]
+    set place [$inst getLocation]
+    lappend flops [list [lindex $place [expr {1 - $axis}]] [lindex $place $axis] $inst]
   }
 }
 set flops  [lsort -integer -index 1 $flops]
-set chains [llength [get_ports {scan_in[*]}]]
-set share  [expr {double([llength $flops]) / $chains}]
+set share  [expr {double([llength $flops]) / [llength $chains]}]
 set strip  [expr {round($::env(STITCH_STRIP) * $dbu)}]
 
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set band [lrange $flops [expr {round($chain * $share)}] [expr {round(($chain + 1) * $share) - 1}]]
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  set chain [lindex $chains $index]
+  set band [lrange $flops [expr {round($index * $share)}] [expr {round(($index + 1) * $share) - 1}]]
   set band_low [lindex $band 0 1]
   set ordered {}
   foreach flop $band {
-    lassign $flop x y inst
-    set row [expr {($y - $band_low) / $strip}]
-    lappend ordered [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    lassign $flop across along inst
+    set row [expr {($along - $band_low) / $strip}]
+    lappend ordered [list $row [expr {$row % 2 ? -$across : $across}] $inst]
   }
   set ordered [lsort -integer -index 1 $ordered]
   set ordered [lsort -integer -index 0 $ordered]

@@ -40,3 +40,19 @@ export PDN_M6_STRAPS := 0.288 0.096 5.4 0.513
 export PLACE_DENSITY := 0.70
 export SETUP_MARGIN  := 0
 export STITCH_STRIP  := 5.4
+
+# ----------------------------------------------------------------------------
+# Clock tree and hold
+# ----------------------------------------------------------------------------
+export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+export CTS_BUFFERS     := BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export HOLD_MARGIN     := 5
+
+# ----------------------------------------------------------------------------
+# Fill and hand-off
+# ----------------------------------------------------------------------------
+# Each gap takes a filler of its neighbours' threshold implant, so fillers of
+# all three are given.
+export FILL_CELLS     := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export PHYSICAL_CELLS := $(FILL_CELLS) $(TAP_CELL)
+IMAGE_STAGE           := final

@@ -17,4 +17,106 @@ export BLOCK_LIB_FILES  = build/slice/views/tasu_slice.SS.lib $(ARRAY_LIB)
 PNR_VTS                 := LVT RVT SLVT
 export MACRO_LEFS        = build/slice/views/tasu_slice.lef $(ARRAY_LEF)
 export MACRO_LIB_FILES   = build/slice/views/tasu_slice.SS.lib $(ARRAY_LIB)
+export MACRO_FAST_LIB_FILES = build/slice/views/tasu_slice.FF.lib $(ARRAY_LIB)
 export ROUTING_LAYERS   := M2-M7
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Sizes in um. The west column takes what the aspect ratio leaves of the
+# width. The east column is wide enough for rows of 14 um beside the slice
+# halo, because shorter rows get no taps.
+export BLOCK_PLAN        := flow/tasu_top.macros.tcl
+export PIN_SCRIPT        := flow/tasu_top.pins.tcl
+export CORE_MARGIN       := 2.16
+export CORE_ASPECT_RATIO := 2.5
+export EAST_COLUMN       := 17.3
+export SLICE_CHANNEL     := 4.0
+export ARRAY_GAP         := 4.0
+export ARRAY_CHANNEL     := 4.32
+export BLOCK_HALO        := 2.16
+export BLOCK_HALO_Y      := 1.08
+export ROW_MIN_WIDTH     := 14
+export TAP_CELL          := TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE      := 25
+export MASK_FANOUT       := 8
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# Straps as width, spacing, pitch and offset in um. The M9 straps take their
+# offset from the bump array, which is centred on the die.
+export PDN_GRID_SCRIPT := flow/tasu_top.pdn.tcl
+export PDN_ARRAY_M5    := 0.12 0.072 2.0 0.5
+export PDN_ARRAY_M6    := 0.288 0.096 5.4 1.5
+export PDN_M7_STRAPS   := 0.544 2.156 5.4 1.0
+export PDN_M8_STRAPS   := 1.6 2.4 8.0 2.0
+export PDN_M9_STRAPS   := 1.6 2.4 8.0
+export BUMP_PITCH      := 40
+export BUMP_PAD        := 16
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY := 0.70
+export SETUP_MARGIN  := 0
+export STITCH_STRIP  := 5.4
+
+# The electrical repair keeps 10% of each slew limit in hand, because the
+# sign-off found the scan enable 2% over its limit where the flow saw none.
+export SLEW_MARGIN   := 10
+
+# ----------------------------------------------------------------------------
+# Clock tree and hold
+# ----------------------------------------------------------------------------
+export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+export CTS_BUFFERS     := BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export HOLD_MARGIN     := 5
+
+# The arrays come off the clock before the tree and hang on it after, each
+# group on a branch of its own that clocks it at least ARRAY_CLOCK_LEAD ps
+# (slow corner) and ARRAY_CLOCK_FAST_LEAD ps (fast corner) ahead of its
+# slice's registers.
+export ARRAY_MASTER          := fakeregfile_128x64
+export PRE_CTS_TCL           := flow/tasu_top.array_detach.tcl
+export POST_CTS_TCL          := flow/tasu_top.array_clocks.tcl
+export ARRAY_CLOCK_LEAD      := 110
+export ARRAY_CLOCK_FAST_LEAD := 60
+export ARRAY_CLOCK_BUFFER    := BUFx10_ASAP7_75t_L
+export ARRAY_CLOCK_DELAYS    := BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+
+# The global route stage sets the branches again on the routes, and buffers
+# the scan enable again, before its own repairs.
+export POST_GLOBAL_ROUTE_TCL := flow/tasu_top.groute.tcl
+
+# Every stage from the tree on reports the clock at the top's registers, at
+# the slices' registers and at the arrays.
+export LEVEL_REPORT_TCL      := flow/tasu_top.clock_report.tcl
+
+# ----------------------------------------------------------------------------
+# Routing and hand-off
+# ----------------------------------------------------------------------------
+IMAGE_STAGE := final
+MACRO_GDS   := build/slice/final.gds
+export FILL_CELLS     := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export PHYSICAL_CELLS := $(FILL_CELLS) $(TAP_CELL)
+
+# The arrays have no layout of their own and stay empty cells in the GDS.
+export GDS_ALLOW_EMPTY := fakeregfile_.*
+
+# ----------------------------------------------------------------------------
+# Slice views and level scripts
+# ----------------------------------------------------------------------------
+# The stage rules name the shared scripts and the slow view only. The slice's
+# abstract and its other views come from the same run as its slow view.
+build/slice/views/tasu_slice.lef build/slice/views/tasu_slice.FF.lib: build/slice/views/tasu_slice.SS.lib
+	@test -f $@
+
+build/top/2_floorplan.odb: build/slice/views/tasu_slice.lef
+build/top/8_cts.odb:       build/slice/views/tasu_slice.FF.lib
+build/top/final.gds:       build/slice/final.gds
+
+build/top/2_floorplan.odb: $(BLOCK_PLAN)
+build/top/4_pdn.odb:       $(PDN_GRID_SCRIPT)
+build/top/8_cts.odb:       $(PRE_CTS_TCL) $(POST_CTS_TCL) flow/tasu_top.clock_arrival.tcl
+build/top/9_groute.odb:    $(POST_GLOBAL_ROUTE_TCL) flow/tasu_top.clock_arrival.tcl $(ELECTRICAL_REPAIR_TCL)

@@ -11,6 +11,17 @@ def   = "build/slice/final.def"
 gds   = "build/slice/final.gds"
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The layout swaps every flop for its scan twin and stitches the chains after
+# synthesis. The RTL has the scan ports, with the outputs tied low.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by place"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]

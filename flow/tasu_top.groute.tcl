@@ -1,0 +1,52 @@
+# ============================================================================
+# tasu_top.groute.tcl : array clocks and scan enable on global routes
+# ============================================================================
+# Sourced by the global route stage before its own repairs.
+
+source flow/tasu_top.clock_arrival.tcl
+
+# ----------------------------------------------------------------------------
+# Array clock branches
+# ----------------------------------------------------------------------------
+# On placement estimates the arrays came out 20 to 25 ps later against the
+# slices' registers than on the global routes and the extracted wires, so the
+# delay cells in front of each branch's head are set again on the routes.
+set record {}
+set groups [array_groups $block]
+foreach key [lsort [dict keys $groups]] {
+  lassign $key n side
+  set arrays    [dict get $groups $key]
+  set clock_pin u_slice$n/clk
+  set pins      [concat {*}[lmap array $arrays {list [$array getName]/rclk [$array getName]/wclk}]]
+  set driver    [[[[[lindex $arrays 0] findITerm rclk] getNet] getFirstOutput] getInst]
+  set head      [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+  set delays    [tune_branch $head $clock_pin $pins -global_routing]
+  lappend record [format "%-8s %-6s %6s %6d %10.1f %10.1f" u_slice$n $side - [llength $delays] \
+    {*}[array_leads $clock_pin $pins]]
+}
+write_branch_record $::env(LEVEL_DIR)/reports/9_groute.arrays.rpt {slice side up delays {slow lead} {fast lead}} $record
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+# Case analysis holds the scan enable in both modes, so the timer gives its
+# nets no slew, and the stage's own repair sized its buffers down until the
+# sign-off found 325 ps at SS on 37 scan flops (limit 320 ps). The electrical
+# repair of the repair stage buffers them again on the routes, and the
+# buffers of the scan enable are then kept from the later repairs.
+source $::env(ELECTRICAL_REPAIR_TCL)
+
+set scan_buffers 0
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[$pin isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set_dont_touch [$inst getName]
+      lappend nets [[$inst findITerm Y] getNet]
+      incr scan_buffers
+    }
+  }
+}
+puts "scan enable buffers kept: $scan_buffers"
