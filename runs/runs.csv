@@ -1,0 +1,20 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,commit
+slice_cts_buffers_only,slice,cts,1.7,0,6.2,,,4787.3,9bdbfa0-dirty
+slice_cts_delay_cells,slice,cts,13.7,0,6.5,,,4624.5,9bdbfa0-dirty
+slice_groute_plain_repair,slice,groute,7.9,0,8.6,0,,4675.3,9bdbfa0-dirty
+slice_groute_failing_paths,slice,groute,8.3,0,7.7,0,,4647.4,cdb920f-dirty
+slice_route_first,slice,route,11.5,0,7.2,0,0,4647.4,cdb920f-dirty
+slice_signoff_first,slice,signoff,16.6,0,7.4,0,0,4647.4,cdb920f-dirty
+slice_signoff_second,slice,signoff,16.6,0,7.4,0,0,4647.4,7afb9ad-dirty
+top_cts_branch_parent_net,top,cts,-43.6,-6019.6,7.1,,,3197.6,7b5893a-dirty
+top_groute_one_mask_buffer,top,groute,-34.0,-1077.4,10.4,0,,3322.7,7b5893a-dirty
+top_groute_mask_fanout8,top,groute,5.8,0,10.4,0,,3368.4,7afb9ad-dirty
+top_droute_rows_at_edges,top,droute,,,,0,8216,,7afb9ad-dirty
+top_droute_row_halo,top,droute,,,,0,5744,,7afb9ad-dirty
+top_droute_pins_on_m5,top,droute,,,,0,14971,,7afb9ad-dirty
+top_droute_m5_half_pitch,top,droute,,,,0,1836,,7afb9ad-dirty
+top_droute_channel_6um,top,droute,,,,0,1688,,7afb9ad-dirty
+top_droute_m3_phase,top,droute,-5.5,-64.2,8.2,0,0,3384.0,7afb9ad-dirty
+top_cts_branch_x10,top,cts,1.5,0,7.3,,,3169.9,7afb9ad-dirty
+top_groute_retune,top,groute,1.7,0,10.0,0,,3323.7,7afb9ad-dirty
+top_route_first,top,route,4.0,0,5.5,0,0,3323.7,7afb9ad-dirty

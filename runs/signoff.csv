@@ -1,0 +1,34 @@
+name,figure,value
+tasu_slice,bench_blend_lanes,2
+tasu_slice,bench_blend_rate_pct,99.07
+tasu_slice,bench_cycles,23512
+tasu_slice,bench_frag_rate_pct,99.69
+tasu_slice,cell_area_um2,4647.43
+tasu_slice,core_area_um2,6523.94
+tasu_slice,die_area_um2,6914.8
+tasu_slice,excepted_endpoints,0
+tasu_slice,exceptions,2
+tasu_slice,hold_slack_ns,0.007381
+tasu_slice,period_ns,0.714
+tasu_slice,power_mw,9.18104
+tasu_slice,setup_slack_ns,0.016559
+tasu_slice,synth_cells,26400
+tasu_slice,timed_endpoints,24780
+tasu_slice,wire_length_um,197095
+tasu_top,bench_blend_lanes,2
+tasu_top,bench_blend_rate_pct,99.07
+tasu_top,bench_cycles,23512
+tasu_top,bench_frag_rate_pct,99.69
+tasu_top,blend_rate_of_target_pct,99.07
+tasu_top,cell_area_um2,3392.62
+tasu_top,core_area_um2,106608
+tasu_top,die_area_um2,109758
+tasu_top,excepted_endpoints,0
+tasu_top,exceptions,2
+tasu_top,hold_slack_ns,0.005674
+tasu_top,period_ns,0.714
+tasu_top,power_mw,440.291
+tasu_top,setup_slack_ns,0.007496
+tasu_top,synth_cells,11020
+tasu_top,timed_endpoints,57092
+tasu_top,wire_length_um,388468
