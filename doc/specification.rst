@@ -763,48 +763,73 @@ Ports                Edge   Dir   Outside (ps)  Inside (ps)
 11.4 Port budgets of the slice
 ------------------------------
 
-The budgets of the slice follow from the derivation of its constraints for
-the placement of the slices in the top. On each hop between neighbours, the
-time inside one slice after its hop register, the wire across the channel,
-the time inside the next slice before its hop register, the planned skew and
-the uncertainty must fit in one period. The values are entered in the
-following table once that derivation is done, and until then the table is
-open.
+The budgets of the slice follow from the placement of the slices in the top.
+The hop registers of the four chains sit in a column at the west edge of the
+slice, so the side of a hop that crosses the slice (from the west column to
+an east pin, or from an east pin to the west column) is long and the side at
+the west edge is short. A hop between neighbours meets the period when the
+crossing side, the short side, the wire across the 4 um channel and the
+planned skew fit in one period with the uncertainty. With 360 ps for the
+crossing side and 300 ps for the short side, 360 + 300 + 5 + 40 = 705 ps
+against 714 + 21 = 735 ps leaves 30 ps, because each slice takes the
+uncertainty off its own share. The arrays are clocked about 110 ps ahead of
+the slice registers at SS, and their read data comes 218 ps after their clock
+(240 ps with the 10% derate), so the read data arrives about 170 ps after the
+slice's clock with 40 ps of wire in the top. Their inputs need 55 ps of setup
+(derated) before a clock that comes 110 ps early, plus the wire.
 
-=======================  =======================================  =====  ===========  =====
-Group                    Ports                                    Dir    Budget (ps)  Basis
-=======================  =======================================  =====  ===========  =====
-Chain inputs             ``frag_in_word``, ``shd_in_word``,       in     open         open
-                         ``drn_in_word``, ``tag_in_word``
-Chain outputs            ``frag_out_word``, ``shd_out_word``,     out    open         open
-                         ``drn_out_word``, ``tag_out_word``
-SRAM address and write   ``*_ren``, ``*_raddr``, ``*_wen``,       out    open         open
+The following table gives each budget as the time inside the slice, from the
+mean clock arrival to the pin or from the pin to the capturing register, with
+the port delay of the constraints as the rest of the period. The same
+internal budgets hold in mode ``shift``.
+
+=======================  =======================================  =====  ===========  ===========
+Group                    Ports                                    Dir    Inside (ps)  Delay (ps)
+=======================  =======================================  =====  ===========  ===========
+Chain inputs, west       ``frag_in_word``, ``shd_in_word``,       in     300          414
+                         ``drn_in_word``
+Chain input, east        ``tag_in_word``                          in     360          354
+Chain outputs, east      ``frag_out_word``, ``shd_out_word``,     out    360          354
+                         ``drn_out_word``
+Chain output, west       ``tag_out_word``                         out    300          414
+SRAM address and write   ``*_ren``, ``*_raddr``, ``*_wen``,       out    504          210
                          ``*_waddr``, ``*_wdata``, ``*_wmask``
-SRAM read data           ``*_rdata``                              in     open         open
-Pass result              ``pass_found``                           out    open         open
-Reset and position       ``rst_n``, ``slice_id``                  in     open         open
-Scan (mode ``shift``)    ``scan_en``, ``scan_in``, ``scan_out``   both   open         open
-=======================  =======================================  =====  ===========  =====
+SRAM read data           ``*_rdata``                              in     534          180
+Pass result and scan     ``pass_found``, ``scan_out``             out    260          454
+Reset and scan           ``rst_n``, ``scan_en``, ``scan_in``      in     260          454
+Position                 ``slice_id``                             in     664          50
+=======================  =======================================  =====  ===========  ===========
+
+The position is a constant in the top, so its budget only keeps synthesis
+from relaxing the clock on a path that never switches.
 
 12. Measured figures
 ====================
 
 The figures of this specification that rest on estimates are set against
-their measured values in the following table. The measured column is filled
-in from synthesis and placement runs, and until then it is open.
+their measured values in the following table. Synthesis figures come from
+the first full synthesis (``runs/synthesis_first.rst``), layout figures from
+the first routed runs of both levels (``runs/slice_route_first.rst`` and
+``runs/top_route_first.rst``).
 
-====================================  =====================  ==========
+====================================  =====================  ===============================
 Figure                                Estimate               Measured
-====================================  =====================  ==========
-Slice cells                           39,000                 open
-Slice cell area                       4,400 um2              open
-Slice registers                       4,600                  open
-Slice outline                         54.000 x 133.92 um     open
-Slice starting utilization            60.8%                  open
-Top cells                             18,000                 open
-Top registers                         4,200 and control      open
-Cells in all                          330,000                open
-Top core                              507.6 x 215 um         open
-SRAM read data path at SS             563 ps                 open
-SRAM address and write path at SS     528 ps                 open
-====================================  =====================  ==========
+====================================  =====================  ===============================
+Slice cells                           39,000                 26,263 synthesized,
+                                                             33,254 routed
+Slice cell area                       4,400 um2              4,647 um2 routed
+Slice registers                       4,600                  5,286 synthesized
+Slice outline                         54.000 x 133.92 um     die 53.24 x 129.87 um,
+                                                             core 51.08 x 127.71 um
+Slice starting utilization            60.8%                  62.0%
+Top cells                             18,000                 11,003 synthesized
+Top registers                         4,200 and control      4,973 synthesized
+Cells in all                          330,000                221,107 synthesized
+Top core                              507.6 x 215 um         519.53 x 205.20 um,
+                                                             die 523.85 x 209.52 um
+====================================  =====================  ===============================
+
+The slice outline was sized from its synthesized cell area with the scan
+flops counted at 62% utilization and 2.5:1, and the top's die from two rows
+of arrays, the slice and the gaps between them in height, with its end
+columns widened to reach 2.5:1.
