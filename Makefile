@@ -12,10 +12,11 @@ STAGES := synth floorplan scan pdn place repair detail cts groute droute route g
 
 .PHONY: all help $(foreach level,$(LEVELS),$(addsuffix -$(level),$(STAGES)))
 
-all: detail-slice image-slice
+all: handoff
 
 help:
 	@echo "targets: STAGE-LEVEL, STAGE in $(STAGES), LEVEL in $(LEVELS)"
+	@echo "         test, handoff, checks, signoff, equiv-LEVEL, equiv-LEVEL-fault"
 
 $(addsuffix -slice,$(STAGES)):
 	@$(MAKE) --no-print-directory LEVEL=slice $(@:-slice=)
@@ -218,3 +219,28 @@ equiv:
 equiv-fault:
 	@$(call run_equiv,--fault)
 endif
+
+# ============================================================================
+# Tests, hand-off and sign-off
+# ============================================================================
+# make test checks the model, the vectors and the RTL. make handoff builds
+# both levels to GDS with the slice's views, and make checks runs the
+# project's own checks of the netlists and layouts. make signoff does all
+# of that and runs the sign-off command on the slice and then on the top.
+
+.PHONY: test handoff checks signoff
+
+test:
+	scripts/test.sh
+
+handoff:
+	@$(MAKE) --no-print-directory route-slice gds-slice views-slice image-slice
+	@$(MAKE) --no-print-directory route-top gds-top image-top
+
+checks: handoff
+	scripts/layout_checks.sh
+
+signoff: checks
+	signoff run signoff/tasu_slice.toml
+	signoff run signoff/tasu_top.toml
+

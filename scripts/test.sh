@@ -1,31 +1,16 @@
 #!/usr/bin/env bash
 # ============================================================================
-# test.sh : model, vectors and bench on the RTL
+# test.sh : model, vectors, bench and reset checks of the RTL
 # ============================================================================
 # Usage: scripts/test.sh    (run from anywhere; prints one line per check and
-# a closing count)
+# a closing count). The checks of the layout are in layout_checks.sh.
 
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
 out=build/test
-mkdir -p "$out"
-
-check() {
-  local name=$1
-  shift
-  if "$@" > "$out/$name.log" 2>&1; then
-    echo "PASS $name"
-    passed=$((passed + 1))
-  else
-    echo "FAIL $name (log in $out/$name.log)"
-    tail -n 5 "$out/$name.log"
-    failed=$((failed + 1))
-  fi
-}
+source scripts/lib.sh
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -45,5 +30,10 @@ for run in workload backtoback equal twoprim passlimit shorttiles starve reset e
   check "bench_$run" tools/sim_rtl.sh "$run"
 done
 
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+# ----------------------------------------------------------------------------
+# Four-state reset of the top RTL, and its run on a lost reset
+# ----------------------------------------------------------------------------
+check reset_xcheck tools/reset_xcheck.sh
+check reset_xcheck_broken tools/reset_xcheck.sh --broken
+
+summary

@@ -1,0 +1,83 @@
+#!/usr/bin/env bash
+# ============================================================================
+# layout_checks.sh : own checks of the netlists and layouts of both levels
+# ============================================================================
+# Usage: scripts/layout_checks.sh    (after make route-slice views-slice
+# route-top; prints one line per check and a closing count)
+
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+
+out=build/layout_checks
+source scripts/lib.sh
+
+# ----------------------------------------------------------------------------
+# Scan flush of each level's netlist, and its run on a moved SI
+# ----------------------------------------------------------------------------
+# A level without a netlist fails here, because its chains are unchecked.
+for level in slice top; do
+  check "scan_flush_$level" tools/scan_flush.sh "$level"
+  check "scan_flush_${level}_broken" tools/scan_flush.sh "$level" --broken
+done
+
+# ----------------------------------------------------------------------------
+# Layout checks on the flow's results
+# ----------------------------------------------------------------------------
+# The flow must have run first: the slice through routing and its views, the
+# top through routing. A result that is not there fails its line.
+check floorplan_slice scripts/check_floorplan.tcl slice build/slice/7_detail.def
+check floorplan_top scripts/check_floorplan.tcl top build/top/7_detail.def
+check pin_alignment_top scripts/pin_alignment.tcl build/top/final.def build/slice/views/tasu_slice.lef
+check cell_mix scripts/cell_mix.tcl slice build/slice/final.def top build/top/final.def
+check flat_timing_func scripts/flat_timing.tcl func
+check flat_timing_shift scripts/flat_timing.tcl shift
+
+# ----------------------------------------------------------------------------
+# Routed slack and router violations, against the pending list
+# ----------------------------------------------------------------------------
+check flow_slice scripts/flow_gate.py slice
+check flow_top scripts/flow_gate.py top
+
+# ----------------------------------------------------------------------------
+# Equivalence of the last netlists with the RTL, and of a changed gate
+# ----------------------------------------------------------------------------
+check equiv_slice make --no-print-directory equiv-slice
+check equiv_top make --no-print-directory equiv-top
+check equiv_slice_fault make --no-print-directory equiv-slice-fault
+check equiv_top_fault make --no-print-directory equiv-top-fault
+
+# ----------------------------------------------------------------------------
+# Layout checks on planted faults
+# ----------------------------------------------------------------------------
+# The floorplan check reads the floorplan DEF that lies beside the one it
+# checks, so a copy goes with the faulted DEF.
+faults=$out/faults
+mkdir -p "$faults"
+cp build/slice/2_floorplan.def "$faults/" 2> /dev/null
+
+misses floorplan_faults "chain pin pairs|scan chains" bash -c \
+  "python3 tests/layout_faults.py pin,scan build/slice/7_detail.def $faults/7_detail.def &&
+   scripts/check_floorplan.tcl slice $faults/7_detail.def"
+check pin_alignment_row bash -c \
+  "tests/slice_row.tcl build/slice/views/tasu_slice.lef $faults/slice_row.def &&
+   scripts/pin_alignment.tcl $faults/slice_row.def build/slice/views/tasu_slice.lef"
+misses pin_alignment_shifted "u_slice3 to u_slice4 frag" bash -c \
+  "tests/slice_row.tcl build/slice/views/tasu_slice.lef $faults/slice_row_shifted.def 4 &&
+   scripts/pin_alignment.tcl $faults/slice_row_shifted.def build/slice/views/tasu_slice.lef"
+misses cell_mix_faults "slice hold buffer area|slice SLVT cells" bash -c \
+  "python3 tests/layout_faults.py slvt,hold build/slice/final.def $faults/final.def &&
+   scripts/cell_mix.tcl slice $faults/final.def"
+# The top as placed has no clock tree yet, so its registers are clocked far
+# from those of the slices.
+misses neighbour_skew_no_tree "worst neighbour skew" bash -c \
+  "tests/export_placed.tcl top build/top/7_detail.def $faults/top_placed &&
+   scripts/flat_timing.tcl func $faults/top_placed.v build/slice/final.v $faults/top_placed.spef build/slice/final.spef"
+check flat_timing_inputs bash -c "scripts/flat_timing.tcl func $faults/none.v; [ \$? -eq 2 ]"
+
+mkdir -p "$faults/reports"
+cp build/slice/reports/11_eco.summary.rpt build/slice/reports/10_droute.*.rpt "$faults/reports/" 2> /dev/null
+sed -i 's/^worst setup slack .*/worst setup slack        -5.0 ps/' "$faults/reports/11_eco.summary.rpt" 2> /dev/null
+misses flow_gate_negative "setup at SS" scripts/flow_gate.py slice "$faults/reports"
+
+summary
