@@ -29,9 +29,13 @@ if {[info exists ::env(POST_GLOBAL_ROUTE_TCL)]} {
 }
 repair_design
 
-unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-set_dont_use $::env(HOLD_CELLS)
+# A level whose tree the global routes misjudge may leave hold to the repair
+# on extracted wires (GROUTE_HOLD_REPAIR 0).
+if {![info exists ::env(GROUTE_HOLD_REPAIR)] || $::env(GROUTE_HOLD_REPAIR)} {
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  set_dont_use $::env(HOLD_CELLS)
+}
 
 source $::env(LATE_SETUP_REPAIR_TCL)
 detailed_placement

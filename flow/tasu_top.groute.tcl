@@ -1,5 +1,5 @@
 # ============================================================================
-# tasu_top.groute.tcl : array clocks and scan enable on global routes
+# tasu_top.groute.tcl : array clocks and electrical repair on global routes
 # ============================================================================
 # Sourced by the global route stage before its own repairs.
 
@@ -27,13 +27,28 @@ foreach key [lsort [dict keys $groups]] {
 write_branch_record $::env(LEVEL_DIR)/reports/9_groute.arrays.rpt {slice side up delays {slow lead} {fast lead}} $record
 
 # ----------------------------------------------------------------------------
-# Scan enable
+# Electrical repair
 # ----------------------------------------------------------------------------
-# Case analysis holds the scan enable in both modes, so the timer gives its
-# nets no slew, and the stage's own repair sized its buffers down until the
-# sign-off found 325 ps at SS on 37 scan flops (limit 320 ps). The electrical
-# repair of the repair stage buffers them again on the routes, and the
-# buffers of the scan enable are then kept from the later repairs.
+# The repair stage's electrical repair runs again on the routes, with its
+# slew margin. It alone buffers the scan enable, which case analysis holds in
+# both modes, so that the timer gives its nets no slew. The stage's own repair
+# sized those buffers down until the sign-off found 325 ps at SS on 37 scan
+# flops (limit 320 ps). The buffers at the ports and the port nets are kept
+# from this repair, which once took the buffer off an input, and the scan
+# enable's buffers are kept from the stage's later repairs.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "scan_en"} continue
+  set_dont_touch [$net getName]
+  foreach pin [$net getITerms] {
+    if {[regexp {^(BUF|HB)} [[[$pin getInst] getMaster] getName]]} {
+      set_dont_touch [[$pin getInst] getName]
+      incr port_buffers
+    }
+  }
+}
+
 source $::env(ELECTRICAL_REPAIR_TCL)
 
 set scan_buffers 0
@@ -49,4 +64,4 @@ while {[llength $nets]} {
     }
   }
 }
-puts "scan enable buffers kept: $scan_buffers"
+puts "buffers kept: $port_buffers at ports, $scan_buffers of the scan enable"

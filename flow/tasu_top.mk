@@ -73,6 +73,11 @@ export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 export CTS_BUFFERS     := BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export HOLD_MARGIN     := 5
 
+# Hold is repaired after the tree and on extracted wires, not on the global
+# routes, which put slice 7 18 ps early against the top's registers and so
+# added 1,900 hold cells that the extracted layout did not need.
+export GROUTE_HOLD_REPAIR := 0
+
 # The arrays come off the clock before the tree and hang on it after, each
 # group on a branch of its own that clocks it at least ARRAY_CLOCK_LEAD ps
 # (slow corner) and ARRAY_CLOCK_FAST_LEAD ps (fast corner) ahead of its
@@ -85,8 +90,8 @@ export ARRAY_CLOCK_FAST_LEAD := 60
 export ARRAY_CLOCK_BUFFER    := BUFx10_ASAP7_75t_L
 export ARRAY_CLOCK_DELAYS    := BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 
-# The global route stage sets the branches again on the routes, and buffers
-# the scan enable again, before its own repairs.
+# The global route stage sets the branches again on the routes and runs the
+# electrical repair again, before its own repairs.
 export POST_GLOBAL_ROUTE_TCL := flow/tasu_top.groute.tcl
 
 # Every stage from the tree on reports the clock at the top's registers, at
