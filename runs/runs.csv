@@ -18,3 +18,12 @@ top_droute_m3_phase,top,droute,-5.5,-64.2,8.2,0,0,3384.0,7afb9ad-dirty
 top_cts_branch_x10,top,cts,1.5,0,7.3,,,3169.9,7afb9ad-dirty
 top_groute_retune,top,groute,1.7,0,10.0,0,,3323.7,7afb9ad-dirty
 top_route_first,top,route,4.0,0,5.5,0,0,3323.7,7afb9ad-dirty
+top_signoff_first,top,signoff,7.5,0,5.7,0,46657,3392.6,7afb9ad-dirty
+top_route_scan_repair,top,route,40.5,0,6.8,0,0,3373.8,df78272-dirty
+top_signoff_second,top,signoff,43.4,0,5.5,0,0,3442.7,df78272-dirty
+top_route_scan_kept_only,top,route,6.0,0,12.9,0,0,3414.3,caf189e-dirty
+top_route_ports_kept,top,route,38.9,0,6.6,0,0,3377.1,caf189e-dirty
+top_signoff_third,top,signoff,38.7,0,6.8,0,0,3446.0,caf189e-dirty
+top_route_hold_margin2,top,route,3.7,0,8.4,0,0,3353.7,caf189e-dirty
+top_route_hold_extracted,top,route,38.6,0,4.0,0,0,3254.5,caf189e-dirty
+top_signoff_fourth,top,signoff,37.9,0,2.9,0,0,3323.4,caf189e-dirty

@@ -17,18 +17,22 @@ tasu_slice,timed_endpoints,24780
 tasu_slice,wire_length_um,197095
 tasu_top,bench_blend_lanes,2
 tasu_top,bench_blend_rate_pct,99.07
-tasu_top,bench_cycles,23512
+tasu_top,bench_cycles,24489
 tasu_top,bench_frag_rate_pct,99.69
+tasu_top,bench_idle_end_ns,17484.8
+tasu_top,bench_idle_start_ns,16753.7
+tasu_top,bench_load_end_ns,14428.2
+tasu_top,bench_load_start_ns,1156.32
 tasu_top,blend_rate_of_target_pct,99.07
-tasu_top,cell_area_um2,3392.62
+tasu_top,cell_area_um2,3323.39
 tasu_top,core_area_um2,106608
 tasu_top,die_area_um2,109758
 tasu_top,excepted_endpoints,0
 tasu_top,exceptions,2
-tasu_top,hold_slack_ns,0.005674
+tasu_top,hold_slack_ns,0.002853
 tasu_top,period_ns,0.714
-tasu_top,power_mw,440.291
-tasu_top,setup_slack_ns,0.007496
+tasu_top,power_mw,439.96
+tasu_top,setup_slack_ns,0.037922
 tasu_top,synth_cells,11020
 tasu_top,timed_endpoints,57092
-tasu_top,wire_length_um,388468
+tasu_top,wire_length_um,383338

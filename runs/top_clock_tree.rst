@@ -13,7 +13,7 @@ of 20 ps, as for the slice. Each slice's clock pin is a sink whose insertion
 delay the tree builder takes from the clock tree paths of the slice's timing
 view, so the top's registers are balanced against the slices' registers and
 not against their clock pins. The slice views were those of the routed slice
-(``build/slice/views``, written at 02:21).
+(``build/slice/views``, written at 02:41).
 
 The arrays' clock pins are taken off the clock before the tree
 (``flow/tasu_top.array_detach.tcl``). Left on, the tree builder puts them on
@@ -48,8 +48,10 @@ tree stage ended with setup at -43.6 ps:
    953.5   data required time
    -43.6   slack (VIOLATED)
 
-The FF lead falls faster than the SS lead wherever the branch has wire
-delay, because wire delay is the same at both corners. With BUFx4f heads and
+Wire delay in a branch costs the FF lead as much as the SS lead, while the
+delay of a cell costs the FF lead only about 0.56 of what it costs at SS.
+The less wire delay a branch has, the more SS lead it can give up for a
+given FF lead. With BUFx4f heads and
 drivers fed from the slice's clock net, the south arrays came to 78 ps at SS
 and 50 ps at FF. The drivers are therefore BUFx10, which leaves both leads
 over their aims from the slice's clock net, and delay cells in front of the
@@ -59,7 +61,7 @@ at their aims. The head moves one buffer up the tree where a lead is short.
 The placement estimate put the arrays 20 to 25 ps too late against the
 global routes and the extracted wires, so the first routed layout had leads
 of 129 to 163 ps at SS. The global route stage now sets the delay cells in
-front of each head again on the routes (``flow/tasu_top.array_retune.tcl``).
+front of each head again on the routes (``flow/tasu_top.groute.tcl``).
 Each new cell is made legal at once and fixed, since legalization had moved
 the first branch cells by up to 6 um and added 10 ps to the branch.
 
@@ -67,14 +69,15 @@ Results
 =======
 
 The following table gives the leads over all 16 branches as the stages
-report them (``reports/*.arrays.rpt`` and ``*.hierarchy.rpt``).
+report them (``reports/*.arrays.rpt`` and ``*.hierarchy.rpt``) in the last
+layout.
 
 ===========================  ==============  ==============  ===========
 Stage                        SS lead (ps)    FF lead (ps)    Delay cells
 ===========================  ==============  ==============  ===========
-tree, placement estimate     116.1 - 139.2   61.4 - 64.8     1
-global route, set again      110.1 - 114.5   61.7 - 64.9     26
-detailed route, extracted    107.2 - 117.0   60.3 - 66.3     26
+tree, placement estimate     116.1 - 138.0   61.4 - 64.5     1
+global route, set again      109.2 - 113.4   61.4 - 64.3     26
+detailed route, extracted    107.2 - 116.5   60.2 - 66.1     26
 ===========================  ==============  ==============  ===========
 
 The following table gives the clock arrivals after detailed routing on
@@ -83,25 +86,39 @@ extracted wires. The slices' registers count their own tree from the views.
 =================================  ================  ================
 Figure                             SS                FF
 =================================  ================  ================
-top registers, mean                430.2 ps          253.2 ps
-top registers, spread              -18.3 / +8.2 ps   -15.4 / +5.4 ps
-slice clock pins                   195.8 - 202.7 ps  114.9 - 121.9 ps
-slice registers                    439.8 - 449.2 ps  259.5 - 266.9 ps
-slice registers against top        +10.4 to +18.9    +6.3 to +13.8
-neighbouring slices, worst         8.6 ps            4.8 ps
-slice 0 against the top            +15.7 ps          +11.7 ps
-arrays                             325.5 - 335.6 ps  194.4 - 202.4 ps
+top registers, mean                429.0 ps          248.2 ps
+top registers, spread              -10.2 / +5.6 ps   -7.6 / +3.6 ps
+slice clock pins                   179.8 - 194.5 ps  102.7 - 112.5 ps
+slice registers                    424.0 - 439.7 ps  246.7 - 257.2 ps
+slice registers against top        -5.0 to +10.7     -1.4 to +9.0
+neighbouring slices, worst         10.6 ps           5.3 ps
+slice 0 against the top            +8.8 ps           +7.3 ps
+arrays                             310.1 - 325.9 ps  181.9 - 192.6 ps
 =================================  ================  ================
 
-The tree stage ended with setup met by 1.5 ps at SS and hold by 7.3 ps at
-FF, with hold cells at 3.9% of the top's cell area. After global route they
-are 6.9% (229 um2 of 3,323.7 um2).
+The tree stage ended with setup missed by 0.3 ps at SS (TNS -1.3 ps), which
+the global route stage closed, and with hold met by 7.3 ps at FF. Its hold
+cells, 4.0% of the top's cell area, are the only ones in the last layout
+(``top_route_first.rst`` gives why the global route stage adds none).
+
+Flat timing
+===========
+
+The project's flat timing (``scripts/flat_timing.tcl func``, on both routed
+netlists and their extracted wires) found 11,675 register pairs across the
+slice edges and the top, none beyond the plan of 40 ps:
+
+::
+
+   skew top u_slice0 (1595)         ss -13 ff -9 ps
+   skew u_slice1 u_slice2 (1396)    ss +14 ff -5 ps
+   skew top u_slice1 (2)            ss -14 ff -6 ps
+   worst neighbour skew             14.2 ps   (limit 120, plan 40)
 
 Unchecked
 =========
 
-The neighbour skew above comes from the top's views of the slices, not from
-flat timing. The stage's own clock report (``*.clock.rpt``) counts the slice
-and array clock pins among the registers, so its mean and skew do not
-describe the top; ``*.hierarchy.rpt`` does. The FF lead of the south branch
-of slice 4 is 60.3 ps, with no margin.
+The stage's own clock report (``*.clock.rpt``) counts the slice and array
+clock pins among the registers, so its mean and skew do not describe the
+top; ``*.hierarchy.rpt`` does. The smallest FF lead is 60.2 ps, with no
+margin to the aim.
