@@ -20,19 +20,18 @@ routing, GDS and the hand-off views, and the slice's outline (die 53.24 x 129.87
 (523.85 x 209.52 um) follow from 62% starting utilization as derived in the specification, section 12.
 
 The slice is signed off: its second whole sign-off run ended `SIGNOFF PASS tasu_slice: 26 passed`. The top is
-not signed off: its third whole run ended `SIGNOFF OPEN tasu_top: 27 passed; open: ir, levels`. Its open items
+not signed off: its fourth whole run ended `SIGNOFF OPEN tasu_top: 27 passed; open: ir, levels`. Its open items
 stand in [signoff/pending](signoff/pending):
 
 - `tasu_top:ir`: static drop 2.70% on VDD and 3.12% on VSS at the arrays, against the top's share of 2.0%.
 - `tasu_top:levels`: the slice's GDS was written again after its whole run, so the slice needs a whole run on
   the current GDS before the top's levels check can pass.
-- `cell_mix` (the project's own check): hold cells take 7.51% of the top's cell area, against 7%.
 
 Still open beyond these: the idle-power ratio has no measured figure yet, and the ECO stage has had nothing to
 repair, so it has not yet changed a routed database. The sign-off figures below come from runs on the tree of
 commits `7afb9ad` to `caf189e` before their flow scripts were committed (the run table marks them `-dirty`);
-CI rebuilt both levels from commit `dad9e89` with the same flow results (cell mix 7.51% at the top, 4.71% in
-the slice).
+the flow scripts of those runs are committed in `f9852f1`, and the project's own checks were run on its
+layouts.
 
 ## Targets and results
 
@@ -42,15 +41,15 @@ records are in [runs/](runs/), one table of all runs in [runs/runs.csv](runs/run
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, setup (slice) | 714 ps, slack >= 0 | +16.6 ps | slice sign-off, second run |
-| Core clock at SS, setup (top) | 714 ps, slack >= 0 | +38.7 ps | top sign-off, third run |
-| Hold at FF (slice, top) | slack >= 0 | +7.4 ps, +6.8 ps | same runs |
+| Core clock at SS, setup (top) | 714 ps, slack >= 0 | +37.9 ps | top sign-off, fourth run |
+| Hold at FF (slice, top) | slack >= 0 | +7.4 ps, +2.9 ps | same runs |
 | Flat timing across the hierarchy, func | slack >= 0 | setup +13.4 ps (SS), hold +5.8 ps (FF) | `scripts/flat_timing.tcl` |
-| Skew between neighbours | 120 ps (plan 40) | 14.3 ps over 11,675 pairs | `scripts/neighbour_skew.tcl` |
+| Skew between neighbours | 120 ps (plan 40) | 14.2 ps over 11,675 pairs | `scripts/neighbour_skew.tcl` |
 | Clock skew inside the slice | ASAP7 port window 30 ps | 9.9 ps, port registers 5.2 ps | slice sign-off, second run |
-| Hold cells, share of cell area | under 7% | slice 4.71%, top 7.51% (open), all 4.95% | `scripts/cell_mix.tcl` |
-| SLVT cells | at most 25% | slice 0.05%, top 3.47%, all 0.34% | `scripts/cell_mix.tcl` |
+| Hold cells, share of cell area | under 7% | slice 4.71%, top 3.92%, all 4.65% | `scripts/cell_mix.tcl` |
+| SLVT cells | at most 25% | slice 0.05%, top 3.12%, all 0.29% | `scripts/cell_mix.tcl` |
 | Static IR drop (slice share 1.0%) | 1.0% | 0.44% | slice sign-off, second run |
-| Static IR drop (top share 2.0%) | 2.0% | 2.70% VDD, 3.12% VSS (open) | top sign-off, first run |
+| Static IR drop (top share 2.0%) | 2.0% | 2.70% VDD, 3.12% VSS (open) | top sign-off, fourth run |
 | Idle power / full load | at most 15% | not measured yet (open) | |
 | `frag_rate_pct` | at least 99 | 99.69 | bench, test=workload |
 | `blend_rate_pct` x 2 / `BLEND_LANES` | at least 99 | 99.07 (2 lanes) | bench, test=workload |
