@@ -9,6 +9,68 @@ source flow/load.tcl
 
 set level_dir $::env(LEVEL_DIR)
 set rules     $::env(PLATFORM_DIR)/rcx_patterns.rules
+set reports   $level_dir/reports
+lassign [split $::env(ROUTING_LAYERS) -] bottom_layer top_layer
+
+# ----------------------------------------------------------------------------
+# Router violations
+# ----------------------------------------------------------------------------
+# Detailed routing can leave a knot where many nets cross one spot, such as
+# the top's write-data nets over an array beside its pin channel. Each round
+# takes the wires of every net whose wiring comes within ECO_MARKER_WINDOW um
+# of a marker and routes those nets again around the others. After
+# ECO_MARKER_ROUNDS rounds the stage goes on, and the check at its end
+# reports what is left.
+
+# Markers of a check report, as {x0 y0 x1 y1} in database units
+proc drc_markers {path} {
+  set markers {}
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend markers [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $::dbu)}}]
+    }
+  }
+  close $file
+  return $markers
+}
+
+# Signal and clock nets whose wiring box comes within window um of a marker
+proc nets_near {markers window} {
+  set margin [expr {round($window * $::dbu)}]
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set box [$wire getBBox]
+    foreach marker $markers {
+      lassign $marker x0 y0 x1 y1
+      if {[$box xMax] >= $x0 - $margin && [$box xMin] <= $x1 + $margin &&
+          [$box yMax] >= $y0 - $margin && [$box yMin] <= $y1 + $margin} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+read_guides $level_dir/9_groute.guide
+for {set round 1} {$round <= $::env(ECO_MARKER_ROUNDS)} {incr round} {
+  drt::check_drc -output_file $level_dir/11_eco.markers.rpt
+  set markers [drc_markers $level_dir/11_eco.markers.rpt]
+  if {![llength $markers]} break
+  set nets [nets_near $markers $::env(ECO_MARKER_WINDOW)]
+  puts "router violations, round $round: [llength $markers] markers, [llength $nets] nets routed again"
+  global_route -start_incremental
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $level_dir/11_eco.route.rpt -verbose 1 \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+}
 
 # ----------------------------------------------------------------------------
 # Extracted timing
@@ -44,6 +106,8 @@ if {$misses} {
 # to the wires.
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
+
+drt::check_drc -output_file $reports/11_eco.check.rpt
 
 set stage 11_eco
 source flow/report.tcl

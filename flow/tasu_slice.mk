@@ -49,6 +49,13 @@ export CTS_BUFFERS     := BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_
 export HOLD_MARGIN     := 5
 
 # ----------------------------------------------------------------------------
+# Router violations left by detailed routing (ECO stage): rounds, and the
+# reach in um around each marker of the nets that are routed again
+# ----------------------------------------------------------------------------
+export ECO_MARKER_ROUNDS := 3
+export ECO_MARKER_WINDOW := 1.0
+
+# ----------------------------------------------------------------------------
 # Fill and hand-off
 # ----------------------------------------------------------------------------
 # Each gap takes a filler of its neighbours' threshold implant, so fillers of

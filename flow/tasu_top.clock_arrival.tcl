@@ -103,8 +103,12 @@ proc remove_buffer {inst} {
 # while a lead is short, then new cells, the slowest kind first, go in while
 # both leads hold. Each new cell is made legal and fixed where it lands, and
 # the wires are estimated as given. The branch's cells are kept from the
-# repairs, and free only meanwhile. Returns the cells in front of the head.
-proc tune_branch {head clock_pin pins estimate} {
+# repairs, and free only meanwhile. Both aims are raised by margin ps, which
+# leaves room for what later stages take. Returns the cells in front of the
+# head.
+proc tune_branch {head clock_pin pins estimate {margin 0}} {
+  set slow_aim [expr {$::env(ARRAY_CLOCK_LEAD) + $margin}]
+  set fast_aim [expr {$::env(ARRAY_CLOCK_FAST_LEAD) + $margin}]
   set block [ord::get_db_block]
   foreach inst [concat $head [branch_delays $head]] {
     unset_dont_touch [$inst getName]
@@ -113,7 +117,7 @@ proc tune_branch {head clock_pin pins estimate} {
   set location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
 
   lassign [array_leads $clock_pin $pins] slow fast
-  while {$slow < $::env(ARRAY_CLOCK_LEAD) || $fast < $::env(ARRAY_CLOCK_FAST_LEAD)} {
+  while {$slow < $slow_aim || $fast < $fast_aim} {
     set feed [[[$head findITerm A] getNet] getFirstOutput]
     if {$feed eq "NULL" || ![string match array_clock_delay* [[$feed getInst] getName]]} break
     remove_buffer [$feed getInst]
@@ -129,7 +133,7 @@ proc tune_branch {head clock_pin pins estimate} {
       detailed_placement
       estimate_parasitics {*}$estimate
       lassign [array_leads $clock_pin $pins] slow fast
-      if {$slow < $::env(ARRAY_CLOCK_LEAD) || $fast < $::env(ARRAY_CLOCK_FAST_LEAD)} {
+      if {$slow < $slow_aim || $fast < $fast_aim} {
         remove_buffer $delay
         estimate_parasitics {*}$estimate
         break

@@ -10,7 +10,9 @@ source flow/tasu_top.clock_arrival.tcl
 # ----------------------------------------------------------------------------
 # On placement estimates the arrays came out 20 to 25 ps later against the
 # slices' registers than on the global routes and the extracted wires, so the
-# delay cells in front of each branch's head are set again on the routes.
+# delay cells in front of each branch's head are set again on the routes,
+# with ARRAY_CLOCK_ROUTE_MARGIN ps more lead than the aims: the stage's later
+# repairs and the extracted wires took up to 2.4 ps of it at FF (slice 0).
 set record {}
 set groups [array_groups $block]
 foreach key [lsort [dict keys $groups]] {
@@ -20,7 +22,7 @@ foreach key [lsort [dict keys $groups]] {
   set pins      [concat {*}[lmap array $arrays {list [$array getName]/rclk [$array getName]/wclk}]]
   set driver    [[[[[lindex $arrays 0] findITerm rclk] getNet] getFirstOutput] getInst]
   set head      [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
-  set delays    [tune_branch $head $clock_pin $pins -global_routing]
+  set delays    [tune_branch $head $clock_pin $pins -global_routing $::env(ARRAY_CLOCK_ROUTE_MARGIN)]
   lappend record [format "%-8s %-6s %6s %6d %10.1f %10.1f" u_slice$n $side - [llength $delays] \
     {*}[array_leads $clock_pin $pins]]
 }

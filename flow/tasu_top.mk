@@ -91,6 +91,7 @@ export PRE_CTS_TCL           := flow/tasu_top.array_detach.tcl
 export POST_CTS_TCL          := flow/tasu_top.array_clocks.tcl
 export ARRAY_CLOCK_LEAD      := 110
 export ARRAY_CLOCK_FAST_LEAD := 60
+export ARRAY_CLOCK_ROUTE_MARGIN := 4
 export ARRAY_CLOCK_BUFFER    := BUFx10_ASAP7_75t_L
 export ARRAY_CLOCK_DELAYS    := BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 
@@ -101,6 +102,13 @@ export POST_GLOBAL_ROUTE_TCL := flow/tasu_top.groute.tcl
 # Every stage from the tree on reports the clock at the top's registers, at
 # the slices' registers and at the arrays.
 export LEVEL_REPORT_TCL      := flow/tasu_top.clock_report.tcl
+
+# ----------------------------------------------------------------------------
+# Router violations left by detailed routing (ECO stage): rounds, and the
+# reach in um around each marker of the nets that are routed again
+# ----------------------------------------------------------------------------
+export ECO_MARKER_ROUNDS := 3
+export ECO_MARKER_WINDOW := 1.0
 
 # ----------------------------------------------------------------------------
 # Routing and hand-off

@@ -4,7 +4,8 @@
 # ============================================================================
 # Usage: scripts/flow_gate.py LEVEL [REPORTS]    (slice or top; the folder
 # of the level's reports by default)
-# Exit 1 on negative slack or a router violation, 2 when a report is missing
+# Exit 1 on negative slack, a router violation or, at the top, an array clock
+# lead under 60 ps at FF; 2 when a report is missing
 # or a line can't be read.
 
 import re
@@ -17,6 +18,42 @@ FIGURES = {
     "fast hold slack": "hold at FF",
     "slow hold slack": "hold at SS",
 }
+
+
+# The arrays of the top are clocked at least this far ahead of their slice's
+# registers at FF (specification, clock tree).
+ARRAY_FAST_LEAD = 60.0
+ARRAY_BRANCHES = 16
+
+
+def array_leads(reports):
+    """Lead of each array branch at the fast corner, from 11_eco.hierarchy.rpt."""
+    path = reports / "11_eco.hierarchy.rpt"
+    if not path.is_file():
+        cannot(f"{path} is missing")
+    corner = None
+    table = False
+    leads = {}
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if not words:
+            table = False
+            continue
+        if words[0] == "corner":
+            corner = words[1] if len(words) == 2 else cannot(f"unreadable line in {path}: {line}")
+            table = False
+        elif words == ["slice", "side", "arrays", "lead"]:
+            table = True
+        elif table and corner == "fast":
+            if len(words) != 4 or words[1] not in ("north", "south"):
+                cannot(f"unreadable line in {path}: {line}")
+            try:
+                leads[(words[0], words[1])] = float(words[3])
+            except ValueError:
+                cannot(f"unreadable line in {path}: {line}")
+    if len(leads) != ARRAY_BRANCHES:
+        cannot(f"{path} gives {len(leads)} array branches at the fast corner, not {ARRAY_BRANCHES}")
+    return leads
 
 
 def cannot(text):
@@ -45,9 +82,10 @@ def main():
     if missing:
         cannot(f"{summary} has no {', '.join(missing)}")
 
-    # Router violations
+    # Router violations left on the final layout, after the ECO stage's
+    # rounds on the markers of detailed routing
     violations = 0
-    for name in ("10_droute.drc.rpt", "10_droute.check.rpt"):
+    for name in ("11_eco.check.rpt",):
         path = reports / name
         if not path.is_file():
             cannot(f"{path} is missing")
@@ -57,6 +95,9 @@ def main():
             cannot(f"{path} holds lines that are not violations")
         violations = max(violations, count)
 
+    # Array clock lead of the top at FF, from the stage's clock report
+    leads = array_leads(reports) if sys.argv[1] == "top" else None
+
     misses = 0
     for name, label in FIGURES.items():
         state = "MISS" if values[name] < 0 else "ok"
@@ -65,6 +106,12 @@ def main():
     state = "MISS" if violations else "ok"
     misses += violations > 0
     print(f"{'router violations':<24} {violations:10d}      {state}")
+    if leads is not None:
+        branch, lead = min(leads.items(), key=lambda item: item[1])
+        state = "MISS" if lead < ARRAY_FAST_LEAD else "ok"
+        misses += state == "MISS"
+        print(f"worst of {len(leads)} array branches at FF: {' '.join(branch)}, at least {ARRAY_FAST_LEAD} ps")
+        print(f"{'array lead at FF':<24} {lead:10.1f} ps   {state}")
     sys.exit(1 if misses else 0)
 
 

@@ -82,9 +82,21 @@ misses bump_sources_moved "sources.VSS" bash -c \
 check flat_timing_inputs bash -c "scripts/flat_timing.tcl func $faults/none.v; [ \$? -eq 2 ]"
 
 mkdir -p "$faults/reports"
-cp build/slice/reports/11_eco.summary.rpt build/slice/reports/10_droute.*.rpt "$faults/reports/" 2> /dev/null
+cp build/slice/reports/11_eco.*.rpt "$faults/reports/" 2> /dev/null
 sed -i 's/^worst setup slack .*/worst setup slack        -5.0 ps/' "$faults/reports/11_eco.summary.rpt" 2> /dev/null
 misses flow_gate_negative "setup at SS" scripts/flow_gate.py slice "$faults/reports"
+
+mkdir -p "$faults/drc_reports"
+cp build/slice/reports/11_eco.*.rpt "$faults/drc_reports/" 2> /dev/null
+printf 'violation type: Cut Spacing\n\tsrcs: net:planted\n\tbbox = (1.0000, 1.0000) - (1.0240, 1.0320) on Layer V5\n' \
+  >> "$faults/drc_reports/11_eco.check.rpt"
+misses flow_gate_router "router violations" scripts/flow_gate.py slice "$faults/drc_reports"
+
+mkdir -p "$faults/top_reports"
+cp build/top/reports/11_eco.*.rpt "$faults/top_reports/" 2> /dev/null
+sed -i '0,/^u_slice3   north .*/s//u_slice3   north       200.0       55.0/; /corner *fast/,$ s/^u_slice3   north .*/u_slice3   north       200.0       55.0/' \
+  "$faults/top_reports/11_eco.hierarchy.rpt" 2> /dev/null
+misses flow_gate_array_lead "array lead at FF" scripts/flow_gate.py top "$faults/top_reports"
 
 # ----------------------------------------------------------------------------
 # Idle power on the final netlists, and its run without activity
