@@ -692,9 +692,25 @@ horizontal M6 straps. The M6 straps are the supply pins of the slice.
 
 The top has M7, M8 and M9 straps over the slices, with M7 reaching the
 slices' M6 straps. Over each SRAM, M5 straps join the macro's M4 rails to
-the grid above. The grid is fed on M9 at the sites of a bump array, with the
-bumps of one rail 40 um apart, which gives about 60 feed points for each
-rail over the core. Each SRAM is taken as 3 mW.
+M6 straps, which the M7 straps reach. The grid is fed on M9 at the sites of
+a bump array, with the bumps of one rail 40 um apart, which gives about 60
+bumps for each rail over the core. Each SRAM is taken as 3 mW.
+
+The sign-off's drop analysis adds those 3 mW to the 7.7 mW that the kit's
+view of the SRAM gives at the clock rate, so each SRAM draws 10.7 mW there,
+on 281 um2 at the die's upper and lower edges. The top's straps are sized for
+that current, as the following table gives.
+
+=====  ======  ==========  ==========  ======================================
+Layer  Width   Pitch of    Where       Role
+       (um)    a pair (um)
+=====  ======  ==========  ==========  ======================================
+M5     0.216   1.0         each SRAM   joins the SRAM's M4 rails
+M6     0.544   2.7         each SRAM   joins the M5 straps to M7
+M7     0.544   5.4         core        reaches the slices' M6 straps
+M8     1.6     5.6         core        spreads the bump current
+M9     1.6     5.6         core        holds the feed points under the bumps
+=====  ======  ==========  ==========  ======================================
 
 11. Budgets
 ===========

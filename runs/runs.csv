@@ -27,3 +27,11 @@ top_signoff_third,top,signoff,38.7,0,6.8,0,0,3446.0,caf189e-dirty
 top_route_hold_margin2,top,route,3.7,0,8.4,0,0,3353.7,caf189e-dirty
 top_route_hold_extracted,top,route,38.6,0,4.0,0,0,3254.5,caf189e-dirty
 top_signoff_fourth,top,signoff,37.9,0,2.9,0,0,3323.4,caf189e-dirty
+slice_signoff_third,slice,signoff,16.6,0,7.4,0,0,4647.4,be8faf8
+top_route_power_grid,top,route,9.6,0,2.8,0,0,3313.1,f95a9eb
+top_route_eco_hold_floor,top,route,9.5,0,9.4,0,0,3415.5,f95a9eb-dirty
+top_signoff_fifth,top,signoff,14.8,0,1.5,0,0,3382.0,f95a9eb-dirty
+top_route_array_margin,top,route,7.9,0,2.6,0,1,3312.2,f95a9eb-dirty
+top_route_marker_eco,top,route,9.0,0,2.6,0,0,3312.2,5cb729d
+slice_signoff_fourth,slice,signoff,16.6,0,7.4,0,0,4647.4,5cb729d-dirty
+top_signoff_sixth,top,signoff,8.8,0,1.9,0,0,3381.1,5cb729d-dirty

@@ -19,19 +19,30 @@ report, a review or a failing test. Both levels are built at full size from the 
 routing, GDS and the hand-off views, and the slice's outline (die 53.24 x 129.87 um) and the top's die
 (523.85 x 209.52 um) follow from 62% starting utilization as derived in the specification, section 12.
 
-The slice is signed off: its second whole sign-off run ended `SIGNOFF PASS tasu_slice: 26 passed`. The top is
-not signed off: its fourth whole run ended `SIGNOFF OPEN tasu_top: 27 passed; open: ir, levels`. Its open items
-stand in [signoff/pending](signoff/pending):
+Both levels are signed off on the layouts of commit `5cb729d`, built from a clean build folder: the slice's
+fourth whole run ended `SIGNOFF PASS tasu_slice: 26 passed`, and the top's sixth whole run ended
+`SIGNOFF PASS tasu_top: 29 passed`. [signoff/pending](signoff/pending) is empty. The run records are
+[runs/top_power_grid.rst](runs/top_power_grid.rst) and those before it. The project's own checks
+(`scripts/layout_checks.sh`) ended `30 passed, 0 failed` on the same layouts.
 
-- `tasu_top:ir`: static drop 2.70% on VDD and 3.12% on VSS at the arrays, against the top's share of 2.0%.
-- `tasu_top:levels`: the slice's GDS was written again after its whole run, so the slice needs a whole run on
-  the current GDS before the top's levels check can pass.
+Open points and known weaknesses:
 
-Still open beyond these: the idle-power ratio has no measured figure yet, and the ECO stage has had nothing to
-repair, so it has not yet changed a routed database. The sign-off figures below come from runs on the tree of
-commits `7afb9ad` to `caf189e` before their flow scripts were committed (the run table marks them `-dirty`);
-the flow scripts of those runs are committed in `f9852f1`, and the project's own checks were run on its
-layouts.
+- Mutants 7, 20 and 106 of the top and 95 and 101 of the slice survive the benches. The bars are met
+  (28 of 30 and 19 of 20 at the top, 30 of 30 and 18 of 20 in the slice), but no test catches these yet.
+- Hold at FF is thin at the top's shading-return input: +1.9 ps from `shd_rgba[0]` into the return
+  buffer's arrival register, a port path whose budget the interface gives.
+- The arrays' timing view is typical only, so the sign-off marks every path through an array as an
+  estimate. The worst setup path of the top (+8.8 ps) is the write address of `u_kd1_7`.
+- The static drop counts each array at 10.7 mW (the kit view's 7.7 mW and the 3 mW of the limits), an
+  estimate. The sign-off's DRC deck ran on 223 of the top's 1,113 windows and 36 of the slice's 78, and
+  ASAP7 has no LVS deck: the sign-off traced the GDS's metal and vias to the cells' pins.
+- The RTL's assertions are qualified by the synchronized reset register alone. From a random start they
+  could fire in the cycles before the bench's reset reaches that register. No run has shown it.
+- The routed timing repair of the ECO stage found no miss at either level, so it has not changed a routed
+  database. The stage's rerouting of the nets at router markers changed the top (74 nets, one marker).
+
+The figures below come from the whole runs and checks on the tree of commit `5cb729d` with this
+README's run records uncommitted (marked `5cb729d-dirty` in the run table).
 
 ## Targets and results
 
@@ -40,28 +51,30 @@ records are in [runs/](runs/), one table of all runs in [runs/runs.csv](runs/run
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup (slice) | 714 ps, slack >= 0 | +16.6 ps | slice sign-off, second run |
-| Core clock at SS, setup (top) | 714 ps, slack >= 0 | +37.9 ps | top sign-off, fourth run |
-| Hold at FF (slice, top) | slack >= 0 | +7.4 ps, +2.9 ps | same runs |
-| Flat timing across the hierarchy, func | slack >= 0 | setup +13.4 ps (SS), hold +5.8 ps (FF) | `scripts/flat_timing.tcl` |
-| Skew between neighbours | 120 ps (plan 40) | 14.2 ps over 11,675 pairs | `scripts/neighbour_skew.tcl` |
-| Clock skew inside the slice | ASAP7 port window 30 ps | 9.9 ps, port registers 5.2 ps | slice sign-off, second run |
-| Hold cells, share of cell area | under 7% | slice 4.71%, top 3.92%, all 4.65% | `scripts/cell_mix.tcl` |
-| SLVT cells | at most 25% | slice 0.05%, top 3.12%, all 0.29% | `scripts/cell_mix.tcl` |
-| Static IR drop (slice share 1.0%) | 1.0% | 0.44% | slice sign-off, second run |
-| Static IR drop (top share 2.0%) | 2.0% | 2.70% VDD, 3.12% VSS (open) | top sign-off, fourth run |
-| Idle power / full load | at most 15% | not measured yet (open) | |
+| Core clock at SS, setup (slice) | 714 ps, slack >= 0 | +16.6 ps | slice sign-off, fourth run |
+| Core clock at SS, setup (top) | 714 ps, slack >= 0 | +8.8 ps | top sign-off, sixth run |
+| Hold at FF (slice, top) | slack >= 0 | +7.4 ps, +1.9 ps | same runs |
+| Flat timing across the hierarchy, func | slack >= 0 | setup +9.3 ps (SS), hold +4.3 ps (FF) | `scripts/flat_timing.tcl` |
+| Flat timing across the hierarchy, shift | slack >= 0 | hold +4.3 ps (FF) | `scripts/flat_timing.tcl` |
+| Skew between neighbours | 120 ps (plan 40) | 18.8 ps over 11,675 pairs | `scripts/neighbour_skew.tcl` |
+| Port register skew (slice, top) | 35.7 ps | 5.2 ps, 11.1 ps | same sign-off runs |
+| Array clock lead at FF | at least 60 ps | 64.4 ps (slice 2 south) | `scripts/flow_gate.py top` |
+| Hold cells, share of cell area | under 7% | slice 4.71%, top 5.64%, all 4.79% | `scripts/cell_mix.tcl` |
+| SLVT cells | at most 25% | slice 0.05%, top 1.75%, all 0.19% | `scripts/cell_mix.tcl` |
+| Static IR drop (slice share 1.0%) | 1.0% | 0.43% | slice sign-off, fourth run |
+| Static IR drop (top share 2.0%) | 2.0% | 1.46% VDD, 1.36% VSS | top sign-off, sixth run |
+| Idle power / full load | at most 15% | 9.3% (8.17 of 87.68 mW) | `scripts/idle_power.tcl` |
 | `frag_rate_pct` | at least 99 | 99.69 | bench, test=workload |
 | `blend_rate_pct` x 2 / `BLEND_LANES` | at least 99 | 99.07 (2 lanes) | bench, test=workload |
 | Pass answer after the last quad | 22 cycles | 17 cycles | bench assertion, every run |
-| Cells, slice / top / all (synthesized) | plan 39,000 / 18,000 / 330,000 | 26,263 / 11,003 / 221,107 | `runs/synthesis_first.rst` |
+| Cells, slice / top / all (synthesized) | plan 39,000 / 18,000 / 330,000 | 26,400 / 11,020 / 220,928 | sign-off runs above |
 | Slice starting utilization, aspect | 62%, 2.5:1 | 62.0%, 2.500 | `scripts/check_floorplan.tcl` |
 | Chain pins on the neighbour's track and layer | all | 7 pairs x 4 chains, all | `scripts/pin_alignment.tcl` |
-| Scan chains, registers a chain | at most 600 | slice 10 x 527, top 10 x 498 | `tools/scan_flush.sh` |
-| Mutants caught (top, slice) | 26 of 30, 14 of 20 | 28/30 and 19/20, 30/30 and 18/20 | sign-off `--only mutants` |
-| Coverage, lines and branches | 90% | 99.74%, 99.68% | top sign-off `--only coverage` |
+| Scan chains, registers a chain | at most 600 | slice 10 x 527, top level 90 (10 of its own), at most 527 | `tools/scan_flush.sh` |
+| Mutants caught (top, slice) | 26 of 30, 14 of 20 | 28/30 and 19/20, 30/30 and 18/20 | sign-off runs above |
+| Coverage, lines and branches | 90% | 99.74%, 99.68% | top sign-off, sixth run |
 | Equivalence of the routed netlists | proved | both levels | `make equiv-slice`, `make equiv-top` |
-| Router violations, overflow | none | 0 and 0 at both levels | route stage reports |
+| Router violations, overflow | none | 0 and 0 at both levels | `scripts/flow_gate.py`, route stage |
 
 ## Building and testing
 
