@@ -92,6 +92,32 @@ proc read_layout {lefs def} {
   return $block
 }
 
+# The top and its slices from their netlists, each slice with its own copy
+# of the slice's parasitics.
+proc read_hierarchy {top_netlist slice_netlist top_spef slice_spef slices} {
+  if {[catch {
+    read_verilog $slice_netlist
+    read_verilog $top_netlist
+    link_design tasu_top
+  } message]} {
+    cannot_check "netlists: $message"
+  }
+  for {set n 0} {$n < $slices} {incr n} {
+    if {[get_cells -quiet u_slice$n] eq ""} {
+      cannot_check "$top_netlist has no u_slice$n"
+    }
+  }
+
+  if {[catch {
+    read_spef $top_spef
+    for {set n 0} {$n < $slices} {incr n} {
+      read_spef -path u_slice$n $slice_spef
+    }
+  } message]} {
+    cannot_check "parasitics: $message"
+  }
+}
+
 # Instance names and masters of a DEF's COMPONENTS section, read as text.
 proc def_components {def} {
   if {[catch {open $def} file]} {

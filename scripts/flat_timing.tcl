@@ -66,27 +66,7 @@ foreach lib $fast_libs {
 # ----------------------------------------------------------------------------
 # Netlists and parasitics
 # ----------------------------------------------------------------------------
-if {[catch {
-  read_verilog $slice_netlist
-  read_verilog $top_netlist
-  link_design tasu_top
-} message]} {
-  cannot_check "netlists: $message"
-}
-for {set n 0} {$n < $slices} {incr n} {
-  if {[get_cells -quiet u_slice$n] eq ""} {
-    cannot_check "$top_netlist has no u_slice$n"
-  }
-}
-
-if {[catch {
-  read_spef $top_spef
-  for {set n 0} {$n < $slices} {incr n} {
-    read_spef -path u_slice$n $slice_spef
-  }
-} message]} {
-  cannot_check "parasitics: $message"
-}
+read_hierarchy $top_netlist $slice_netlist $top_spef $slice_spef $slices
 
 # A loaded net left without parasitics would be timed as an ideal wire. The
 # timer also lists drivers whose outputs are unused (a full adder's CON, for

@@ -67,27 +67,7 @@ foreach lib [concat $cell_libs $array_libs] {
 # ----------------------------------------------------------------------------
 # Netlists, parasitics and constraints
 # ----------------------------------------------------------------------------
-if {[catch {
-  read_verilog $slice_netlist
-  read_verilog $top_netlist
-  link_design tasu_top
-} message]} {
-  cannot_check "netlists: $message"
-}
-for {set n 0} {$n < $slices} {incr n} {
-  if {[get_cells -quiet u_slice$n] eq ""} {
-    cannot_check "$top_netlist has no u_slice$n"
-  }
-}
-
-if {[catch {
-  read_spef $top_spef
-  for {set n 0} {$n < $slices} {incr n} {
-    read_spef -path u_slice$n $slice_spef
-  }
-} message]} {
-  cannot_check "parasitics: $message"
-}
+read_hierarchy $top_netlist $slice_netlist $top_spef $slice_spef $slices
 
 set ::clock_tree_built 1
 if {[catch {read_sdc $sdc} message]} {
