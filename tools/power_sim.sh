@@ -9,6 +9,7 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
+source tools/cell_models.sh
 
 keep=0
 case "${1:-}" in
@@ -62,18 +63,7 @@ cat "$netlists/provenance.txt"
 # ----------------------------------------------------------------------------
 # Kit cell models
 # ----------------------------------------------------------------------------
-# The kit models only its RVT cells. The LVT and SLVT cells behave the same
-# and get run-time copies under their own names.
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
-models="$(ls "$cells"/asap7sc7p5t_*_RVT_*.v | tr '\n' ' ') $cells/empty.v"
-mkdir -p "$sim/cells"
-for vt in L SL; do
-  for file in "$cells"/asap7sc7p5t_*_RVT_*.v "$cells/empty.v"; do
-    copy=$sim/cells/$(basename "$file" .v)_$vt.v
-    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "$file" > "$copy"
-    models="$models $copy"
-  done
-done
+models=$(cell_models "$sim/cells") || fail "kit cell models not found"
 
 # ----------------------------------------------------------------------------
 # Window bounds from the RTL

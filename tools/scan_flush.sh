@@ -9,6 +9,7 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
+source tools/cell_models.sh
 
 level=${1:-}
 broken=0
@@ -38,20 +39,8 @@ fail() {
 # Kit views
 # ----------------------------------------------------------------------------
 platform=$FLOW_HOME/platforms/asap7
-cells=$platform/verilog/stdcell
 
-# The kit models only the RVT cells. The LVT and SLVT cells behave the same
-# and get run-time copies under their own names. empty.v holds the tap, fill
-# and decap cells.
-models="$(ls "$cells"/asap7sc7p5t_*_RVT_*.v | tr '\n' ' ') $cells/empty.v"
-mkdir -p "$out/cells"
-for vt in L SL; do
-  for file in "$cells"/asap7sc7p5t_*_RVT_*.v "$cells/empty.v"; do
-    copy=$out/cells/$(basename "$file" .v)_$vt.v
-    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "$file" > "$copy"
-    models="$models $copy"
-  done
-done
+models=$(cell_models "$out/cells") || fail "kit cell models not found"
 
 # ----------------------------------------------------------------------------
 # Netlists
