@@ -28,7 +28,10 @@ fourth whole run ended `SIGNOFF PASS tasu_slice: 26 passed`, and the top's sixth
 Open points and known weaknesses:
 
 - Mutants 7, 20 and 106 of the top and 95 and 101 of the slice survive the benches. The bars are met
-  (28 of 30 and 19 of 20 at the top, 30 of 30 and 18 of 20 in the slice), but no test catches these yet.
+  (28 of 30 and 19 of 20 at the top, 30 of 30 and 18 of 20 in the slice). Each changes only state that no
+  input sequence allowed by the interface reads, so no test was added; the argument and the monitor runs
+  that support it (not kept) are in [runs/mutant_survivors.rst](runs/mutant_survivors.rst). It is an
+  argument, not a proof.
 - Hold at FF is thin at the top's shading-return input: +1.9 ps from `shd_rgba[0]` into the return
   buffer's arrival register, a port path whose budget the interface gives.
 - The arrays' timing view is typical only, so the sign-off marks every path through an array as an
