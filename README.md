@@ -72,6 +72,8 @@ records are in [runs/](runs/), one table of all runs in [runs/runs.csv](runs/run
 | Pass answer after the last quad | 22 cycles | 17 cycles | bench assertion, every run |
 | Cells, slice / top / all (synthesized) | plan 39,000 / 18,000 / 330,000 | 26,400 / 11,020 / 220,928 | sign-off runs above |
 | Slice starting utilization, aspect | 62%, 2.5:1 | 62.0%, 2.500 | `scripts/check_floorplan.tcl` |
+| Final utilization, slice / top (blocks and arrays counted) | reported | 71.9% / 65.8% | sign-off runs above |
+| Control outputs unknown after reset (four states) | none | none in 852 cycles, 3 passes | `tools/reset_xcheck.sh` |
 | Chain pins on the neighbour's track and layer | all | 7 pairs x 4 chains, all | `scripts/pin_alignment.tcl` |
 | Scan chains, registers a chain | at most 600 | slice 10 x 527, top level 90 (10 of its own), at most 527 | `tools/scan_flush.sh` |
 | Mutants caught (top, slice) | 26 of 30, 14 of 20 | 28/30 and 19/20, 30/30 and 18/20 | sign-off runs above |
