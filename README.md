@@ -45,7 +45,8 @@ Open points and known weaknesses:
   database. The stage's rerouting of the nets at router markers changed the top (74 nets, one marker).
 
 The figures below come from the whole runs and checks on the tree of commit `5cb729d` with this
-README's run records uncommitted (marked `5cb729d-dirty` in the run table).
+README's run records uncommitted (marked `5cb729d-dirty` in the run table). The commits after it change
+records and the structure of the project's own check scripts, and no RTL, constraint or layout script.
 
 ## Targets and results
 
