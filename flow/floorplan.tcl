@@ -23,11 +23,10 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# A level built around hardened blocks takes its outline from them, and its
-# block plan also makes the tracks and places the blocks. Any other level gets
-# a core sized for the starting utilization and aspect ratio, in whole sites
-# and rows, with a margin to the die edge that keeps the supply straps clear
-# of the pins.
+# A level built around hardened blocks has a block plan, which also makes the
+# tracks and places the blocks. Any other level takes its frozen core size,
+# which must be whole sites and rows, with a margin to the die edge that keeps
+# the supply straps clear of the pins.
 if {[info exists ::env(BLOCK_PLAN)]} {
   source $::env(BLOCK_PLAN)
 } else {
@@ -38,10 +37,13 @@ if {[info exists ::env(BLOCK_PLAN)]} {
   set row_height  [expr {double([$site getHeight]) / $dbu}]
   set margin      $::env(CORE_MARGIN)
 
-  set core_area   [expr {$cell_area / $::env(CORE_UTILIZATION)}]
-  set core_width  [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
-  set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-  set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+  set core_width  $::env(CORE_WIDTH)
+  set core_height $::env(CORE_HEIGHT)
+  foreach {size step} [list $core_width $site_width $core_height $row_height] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+      error "core size $size um is not a whole number of steps of $step um"
+    }
+  }
 
   initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
@@ -51,7 +53,8 @@ if {[info exists ::env(BLOCK_PLAN)]} {
 }
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 
-puts [format "cell area with scan flops %.1f um2, core %.3f x %.3f um" $cell_area $core_width $core_height]
+puts [format "cell area with scan flops %.1f um2, core %.3f x %.3f um, starting utilization %.1f %%" \
+  $cell_area $core_width $core_height [expr {100 * $cell_area / $core_width / $core_height}]]
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -19,8 +19,10 @@ export ROUTING_LAYERS  := M2-M6
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-export CORE_UTILIZATION  := 0.62
-export CORE_ASPECT_RATIO := 2.5
+# The core was sized at RTL freeze for 62% starting utilization at 2.5:1
+# (specification, section 12) and stays at that size.
+export CORE_WIDTH        := 51.084
+export CORE_HEIGHT       := 127.710
 export CORE_MARGIN       := 1.08
 export PIN_SCRIPT        := flow/tasu_slice.pins.tcl
 export TAP_CELL          := TAPCELL_ASAP7_75t_R

@@ -88,22 +88,27 @@ set slice_step [common_step $m4_pitch $m6_pitch]
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# From south to north: the col arrays flush with the core edge, a gap, the
-# slice row, a gap and the kd and kt arrays flush with the other edge. The core
-# height is whole rows and a whole M4 pitch, so both array rows sit on tracks.
-# From west to east: the west column, the slice row and the east column, the
-# west column taking what is left of the width at the aspect ratio.
+# The die is frozen. From south to north: the col arrays flush with the core
+# edge, a gap, the slice row, a gap and the kd and kt arrays flush with the
+# other edge. The core height is whole rows and a whole M4 pitch, so both
+# array rows sit on tracks. From west to east: the west column, the slice row
+# and the east column, the west column taking what is left of the width.
 set margin       [snap_up [um $::env(CORE_MARGIN)] $row_step]
-set core_h       [snap_up [expr {2 * $array_height + $slice_height + 2 * [um $::env(ARRAY_GAP)]}] $row_step]
-set die_h        [expr {$core_h + 2 * $margin}]
+set die_w        [um $::env(DIE_WIDTH)]
+set die_h        [um $::env(DIE_HEIGHT)]
+set core_w       [expr {$die_w - 2 * $margin}]
+set core_h       [expr {$die_h - 2 * $margin}]
+if {$core_w % $site_width || $core_h % $row_step} {
+  error "core [microns $core_w] x [microns $core_h] um is not whole sites and rows on the M4 pitch"
+}
+if {$core_h < 2 * $array_height + $slice_height + 2 * [um $::env(ARRAY_GAP)]} {
+  error "the slice row and its arrays do not fit a core [microns $core_h] um tall"
+}
 
 set slice_pitch  [snap_up [expr {$slice_width + [um $::env(SLICE_CHANNEL)]}] $m5_pitch]
 set slice_row    [expr {($slice_count - 1) * $slice_pitch + $slice_width}]
 set east_column  [um $::env(EAST_COLUMN)]
-set die_w        [expr {round($::env(CORE_ASPECT_RATIO) * $die_h)}]
 set slice_x      [snap [expr {$die_w - $margin - $east_column - $slice_row}] $m5_pitch]
-set core_w       [snap_up [expr {$slice_x + $slice_row + $east_column - $margin}] $site_width]
-set die_w        [expr {$core_w + 2 * $margin}]
 set slice_y      [snap [expr {$margin + ($core_h - $slice_height) / 2}] $slice_step]
 
 initialize_floorplan -site asap7sc7p5t \

@@ -23,13 +23,16 @@ export ROUTING_LAYERS   := M2-M7
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Sizes in um. The west column takes what the aspect ratio leaves of the
-# width. The east column is wide enough for rows of 14 um beside the slice
-# halo, because shorter rows get no taps.
+# Sizes in um. The die was sized at RTL freeze from the slice row and its
+# arrays at about 2.5:1 (specification, section 12) and stays at that size.
+# The west column takes what the slice row leaves of the width. The east
+# column is wide enough for rows of 14 um beside the slice halo, because
+# shorter rows get no taps.
 export BLOCK_PLAN        := flow/tasu_top.macros.tcl
 export PIN_SCRIPT        := flow/tasu_top.pins.tcl
+export DIE_WIDTH         := 523.854
+export DIE_HEIGHT        := 209.52
 export CORE_MARGIN       := 2.16
-export CORE_ASPECT_RATIO := 2.5
 export EAST_COLUMN       := 17.3
 export SLICE_CHANNEL     := 4.0
 export ARRAY_GAP         := 4.0

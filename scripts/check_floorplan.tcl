@@ -25,8 +25,7 @@ set chain_flop_limit    600
 set slice_top_layer     6
 set top_top_layer       7
 
-set settings [flow_settings $level {TECH_LEF SC_LEF MACRO_LEFS ROUTING_LAYERS CORE_ASPECT_RATIO
-                                    CORE_UTILIZATION PLACE_DENSITY BLOCK_HALO}]
+set settings [flow_settings $level {TECH_LEF SC_LEF MACRO_LEFS ROUTING_LAYERS PLACE_DENSITY BLOCK_HALO}]
 set lefs     [concat [dict get $settings TECH_LEF] [dict get $settings SC_LEF] [dict get $settings MACRO_LEFS]]
 set block    [read_layout $lefs $def]
 set dbu      [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -325,12 +324,10 @@ if {$level eq "slice"} {
   set aspect [expr {double([$core dy]) / [$core dx]}]
   figure "core aspect ratio" [format %.3f $aspect] "$aspect_target within [expr {100 * $aspect_tolerance}]%" \
     [expr {abs($aspect / $aspect_target - 1) <= $aspect_tolerance}]
-  set setting [dict get $settings CORE_ASPECT_RATIO]
-  figure "aspect ratio (setting)" $setting $aspect_target [expr {$setting == $aspect_target}]
 
-  # The flops are swapped for their scan twins after the floorplan, so the
-  # starting utilization counts each at its twin's area, as the core was
-  # sized. The floorplan DEF is read as text, because a second design in the
+  # The core is frozen. The flops are swapped for their scan twins after the
+  # floorplan, so the starting utilization counts each at its twin's area, as
+  # the core was sized. The floorplan DEF is read as text, because a second design in the
   # session would print all its reader's notes.
   set floorplan_def [file join [file dirname $def] 2_floorplan.def]
   set db   [ord::get_db]
@@ -377,8 +374,6 @@ if {$level eq "slice"} {
   set starting [expr {100 * $area / ($right - $left) / ($top - $bottom) * $scale * $scale / $dbu / $dbu}]
   figure "starting utilization" [format "%.1f %%" $starting] "$utilization_target +- $utilization_band %" \
     [expr {abs($starting - $utilization_target) <= $utilization_band}]
-  set setting [dict get $settings CORE_UTILIZATION]
-  figure "utilization (setting)" $setting [expr {$utilization_target / 100}] [expr {abs(100 * $setting - $utilization_target) < 1e-6}]
 
   # A placement denser than the placer's target density can't be spread
   # again by the flow's own settings.
