@@ -41,8 +41,12 @@ corner_libs = $(foreach vt,$(2),\
                 $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 cell_lefs   = $(foreach vt,$(1),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 
-ARRAY_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-ARRAY_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
+# The kit gives the array a typical view only. The slow and fast views are
+# scaled from it by the corner ratios of kit cells (specification, section 7).
+ARRAY_LEF      := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+ARRAY_VIEWS    := build/arrays
+ARRAY_LIB      := $(ARRAY_VIEWS)/fakeregfile_128x64.SS.lib
+ARRAY_FAST_LIB := $(ARRAY_VIEWS)/fakeregfile_128x64.FF.lib
 
 # ----------------------------------------------------------------------------
 # Level
@@ -189,6 +193,10 @@ $(LEVEL_DIR)/views/$(DESIGN_NAME).%.lib: $(LEVEL_DIR)/final.odb flow/views.tcl f
 	  $(call run_pnr,flow/views.tcl,$(LOGS)/views_$*.log) || (tail -20 $(LOGS)/views_$*.log; false)
 
 views: $(foreach corner,$(VIEW_CORNERS),$(LEVEL_DIR)/views/$(DESIGN_NAME).$(corner).lib)
+
+$(ARRAY_VIEWS)/fakeregfile_128x64.SS.lib $(ARRAY_VIEWS)/fakeregfile_128x64.TT.lib \
+$(ARRAY_VIEWS)/fakeregfile_128x64.FF.lib &: flow/array_views.py
+	python3 flow/array_views.py --kit-lib $(LIB_DIR) --array $(LIB_DIR)/fakeregfile_128x64.lib --out $(ARRAY_VIEWS)
 
 # The top's synthesis reads the slice's views.
 build/slice/views/%:

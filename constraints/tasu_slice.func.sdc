@@ -65,15 +65,15 @@ set_output_delay {*}$outside -max [expr {$period - $near}]     [get_ports {tag_o
 # ----------------------------------------------------------------------------
 # Array ports
 # ----------------------------------------------------------------------------
-# The arrays stand beside the slice and are clocked 110 ps before its
-# registers. Read data leaves an array 218 ps after its clock (240 ps with the
-# 10% derate of its typical view) and reaches the slice after 40 ps of wire in
-# the top, 170 ps after the slice's edge, taken as 180 ps. Address, enable,
-# mask and write data must reach the array 55 ps (50 ps setup, derated) before
-# its clock, which with the same wire is 205 ps before the slice's next edge,
-# taken as 210 ps.
-set array_read  534
-set array_write 504
+# The arrays stand beside the slice and are clocked 40 to 70 ps before its
+# registers at SS. Read data leaves an array 384 ps after its clock (218 ps
+# typical, scaled to SS and derated) and reaches the slice after 40 ps of wire
+# in the top, at most 384 ps after the slice's edge, taken as 414 ps. Address,
+# enable, mask and write data must reach the array 80 ps (setup at SS) before
+# its clock, after up to 100 ps of buffered wire in the top, which is 250 ps
+# before the slice's next edge, taken as 274 ps.
+set array_read  300
+set array_write 440
 
 set array_inputs  [get_ports {kd0_rdata[*] kd1_rdata[*] kt_rdata[*] col0_rdata[*] col1_rdata[*]}]
 set array_outputs [get_ports {kd0_ren kd0_raddr[*] kd0_wen kd0_waddr[*] kd0_wdata[*] kd0_wmask[*]

@@ -16,7 +16,8 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The arrays have a typical view only, so their delays take 10%.
+# The arrays' slow and fast views are scaled from their typical view, so
+# their delays keep 10% as an estimate.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 

@@ -17,7 +17,7 @@ export BLOCK_LIB_FILES  = build/slice/views/tasu_slice.SS.lib $(ARRAY_LIB)
 PNR_VTS                 := LVT RVT SLVT
 export MACRO_LEFS        = build/slice/views/tasu_slice.lef $(ARRAY_LEF)
 export MACRO_LIB_FILES   = build/slice/views/tasu_slice.SS.lib $(ARRAY_LIB)
-export MACRO_FAST_LIB_FILES = build/slice/views/tasu_slice.FF.lib $(ARRAY_LIB)
+export MACRO_FAST_LIB_FILES = build/slice/views/tasu_slice.FF.lib $(ARRAY_FAST_LIB)
 export ROUTING_LAYERS   := M2-M7
 
 # ----------------------------------------------------------------------------
@@ -88,12 +88,12 @@ export GROUTE_HOLD_REPAIR := 0
 # The arrays come off the clock before the tree and hang on it after, each
 # group on a branch of its own that clocks it at least ARRAY_CLOCK_LEAD ps
 # (slow corner) and ARRAY_CLOCK_FAST_LEAD ps (fast corner) ahead of its
-# slice's registers.
+# slice's registers. The slice's array port budgets allow up to 70 ps at SS.
 export ARRAY_MASTER          := fakeregfile_128x64
 export PRE_CTS_TCL           := flow/tasu_top.array_detach.tcl
 export POST_CTS_TCL          := flow/tasu_top.array_clocks.tcl
-export ARRAY_CLOCK_LEAD      := 110
-export ARRAY_CLOCK_FAST_LEAD := 60
+export ARRAY_CLOCK_LEAD      := 40
+export ARRAY_CLOCK_FAST_LEAD := 30
 export ARRAY_CLOCK_ROUTE_MARGIN := 4
 export ARRAY_CLOCK_BUFFER    := BUFx10_ASAP7_75t_L
 export ARRAY_CLOCK_DELAYS    := BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L

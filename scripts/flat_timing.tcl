@@ -31,15 +31,12 @@ set slices  [package_parameter SLICES]
 # Libraries
 # ----------------------------------------------------------------------------
 # The slices are timed from their netlists, so their own timing views stay
-# out. The arrays have a typical view only, which serves both corners and
-# takes the derate that the constraints give it.
+# out.
 set settings [flow_settings top {LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES}]
 set slow_libs [lsearch -all -inline -not [concat [dict get $settings LIB_FILES] [dict get $settings MACRO_LIB_FILES]] *tasu_slice*]
 set fast_libs [lsearch -all -inline -not [dict get $settings FAST_LIB_FILES] *tasu_slice*]
-foreach lib $slow_libs {
-  if {[string match *fakeregfile* $lib] && ![llength [lsearch -all $fast_libs *fakeregfile*]]} {
-    lappend fast_libs $lib
-  }
+if {![llength [lsearch -all $fast_libs *fakeregfile*]]} {
+  cannot_check "no fast array view among the flow's fast libraries"
 }
 
 set missing {}

@@ -5,8 +5,7 @@
 # Usage: scripts/flow_gate.py LEVEL [REPORTS]    (slice or top; the folder
 # of the level's reports by default)
 # Exit 1 on negative slack, a router violation or, at the top, an array clock
-# lead under 60 ps at FF; 2 when a report is missing
-# or a line can't be read.
+# lead outside its bounds; 2 when a report is missing or a line can't be read.
 
 import re
 import sys
@@ -20,14 +19,18 @@ FIGURES = {
 }
 
 
-# The arrays of the top are clocked at least this far ahead of their slice's
-# registers at FF (specification, clock tree).
-ARRAY_FAST_LEAD = 60.0
+# Bounds in ps of the lead of the top's arrays over their slice's registers
+# (specification, section 7): hold into the arrays at FF and SS, and the
+# slice's array port budgets at SS.
+ARRAY_LEADS = {
+    "fast": (30.0, None),
+    "slow": (40.0, 70.0),
+}
 ARRAY_BRANCHES = 16
 
 
-def array_leads(reports):
-    """Lead of each array branch at the fast corner, from 11_eco.hierarchy.rpt."""
+def array_leads(reports, wanted):
+    """Lead of each array branch at one corner, from 11_eco.hierarchy.rpt."""
     path = reports / "11_eco.hierarchy.rpt"
     if not path.is_file():
         cannot(f"{path} is missing")
@@ -44,7 +47,7 @@ def array_leads(reports):
             table = False
         elif words == ["slice", "side", "arrays", "lead"]:
             table = True
-        elif table and corner == "fast":
+        elif table and corner == wanted:
             if len(words) != 4 or words[1] not in ("north", "south"):
                 cannot(f"unreadable line in {path}: {line}")
             try:
@@ -52,7 +55,7 @@ def array_leads(reports):
             except ValueError:
                 cannot(f"unreadable line in {path}: {line}")
     if len(leads) != ARRAY_BRANCHES:
-        cannot(f"{path} gives {len(leads)} array branches at the fast corner, not {ARRAY_BRANCHES}")
+        cannot(f"{path} gives {len(leads)} array branches at the {wanted} corner, not {ARRAY_BRANCHES}")
     return leads
 
 
@@ -95,8 +98,8 @@ def main():
             cannot(f"{path} holds lines that are not violations")
         violations = max(violations, count)
 
-    # Array clock lead of the top at FF, from the stage's clock report
-    leads = array_leads(reports) if sys.argv[1] == "top" else None
+    # Array clock leads of the top, from the stage's clock report
+    leads = {corner: array_leads(reports, corner) for corner in ARRAY_LEADS} if sys.argv[1] == "top" else {}
 
     misses = 0
     for name, label in FIGURES.items():
@@ -106,12 +109,20 @@ def main():
     state = "MISS" if violations else "ok"
     misses += violations > 0
     print(f"{'router violations':<24} {violations:10d}      {state}")
-    if leads is not None:
-        branch, lead = min(leads.items(), key=lambda item: item[1])
-        state = "MISS" if lead < ARRAY_FAST_LEAD else "ok"
+    for corner, branches in leads.items():
+        label = {"fast": "FF", "slow": "SS"}[corner]
+        least, most = ARRAY_LEADS[corner]
+        branch, lead = min(branches.items(), key=lambda item: item[1])
+        state = "MISS" if lead < least else "ok"
         misses += state == "MISS"
-        print(f"worst of {len(leads)} array branches at FF: {' '.join(branch)}, at least {ARRAY_FAST_LEAD} ps")
-        print(f"{'array lead at FF':<24} {lead:10.1f} ps   {state}")
+        print(f"least of {len(branches)} array branches at {label}: {' '.join(branch)}, at least {least} ps")
+        print(f"{'array lead at ' + label:<24} {lead:10.1f} ps   {state}")
+        if most is not None:
+            branch, lead = max(branches.items(), key=lambda item: item[1])
+            state = "MISS" if lead > most else "ok"
+            misses += state == "MISS"
+            print(f"most of {len(branches)} array branches at {label}: {' '.join(branch)}, at most {most} ps")
+            print(f"{'array lead at ' + label + ', most':<24} {lead:10.1f} ps   {state}")
     sys.exit(1 if misses else 0)
 
 

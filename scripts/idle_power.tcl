@@ -32,14 +32,17 @@ set activity_scope tasu_tb/dut
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
-# Power is taken at the typical corner: the flow's cell libraries with TT in
-# place of SS, and the arrays' only view.
+# Power is taken at the typical corner: the flow's cell libraries and the
+# arrays' views with TT in place of SS.
 set settings [flow_settings top {LIB_FILES MACRO_LIB_FILES}]
 set cell_libs {}
 foreach lib [dict get $settings LIB_FILES] {
   lappend cell_libs [string map {_SS_ _TT_} $lib]
 }
-set array_libs [lsearch -all -inline [dict get $settings MACRO_LIB_FILES] *fakeregfile*]
+set array_libs {}
+foreach lib [lsearch -all -inline [dict get $settings MACRO_LIB_FILES] *fakeregfile*] {
+  lappend array_libs [string map {.SS.lib .TT.lib} $lib]
+}
 if {![llength $array_libs]} {
   cannot_check "no array library among the flow's macro libraries"
 }

@@ -94,9 +94,15 @@ misses flow_gate_router "router violations" scripts/flow_gate.py slice "$faults/
 
 mkdir -p "$faults/top_reports"
 cp build/top/reports/11_eco.*.rpt "$faults/top_reports/" 2> /dev/null
-sed -i '0,/^u_slice3   north .*/s//u_slice3   north       200.0       55.0/; /corner *fast/,$ s/^u_slice3   north .*/u_slice3   north       200.0       55.0/' \
+sed -i '/corner *fast/,$ s/^u_slice3   north .*/u_slice3   north       200.0       25.0/' \
   "$faults/top_reports/11_eco.hierarchy.rpt" 2> /dev/null
 misses flow_gate_array_lead "array lead at FF" scripts/flow_gate.py top "$faults/top_reports"
+
+mkdir -p "$faults/top_reports_slow"
+cp build/top/reports/11_eco.*.rpt "$faults/top_reports_slow/" 2> /dev/null
+sed -i '0,/^u_slice3   north .*/s//u_slice3   north       200.0       75.0/' \
+  "$faults/top_reports_slow/11_eco.hierarchy.rpt" 2> /dev/null
+misses flow_gate_array_lead_slow "array lead at SS, most" scripts/flow_gate.py top "$faults/top_reports_slow"
 
 # ----------------------------------------------------------------------------
 # Idle power on the final netlists, and its run without activity

@@ -37,10 +37,12 @@ sdc  = ["constraints/tasu_top.shift.sdc"]
 # Macros
 # ----------------------------------------------------------------------------
 # The kit's model of the array has other pins than its LEF, so the project's
-# own model stands in.
+# own model stands in. The kit has a typical view only: the slow and fast views
+# are scaled from it by the flow (specification, section 7).
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+lib   = { slow = "build/arrays/fakeregfile_128x64.SS.lib", typical = "build/arrays/fakeregfile_128x64.TT.lib", fast = "build/arrays/fakeregfile_128x64.FF.lib" }
 
 [[macro]]
 name = "tasu_slice"
