@@ -490,10 +490,28 @@ a drain command in a cycle to the color reads. The ports therefore do not
 conflict.
 
 The macro is 8.36 um wide and 33.6 um tall. Its signal pins lie on one long
-edge on M4, and its supply rails cross it on M4. Its only timing view is
-typical, giving 218 ps from clock to read data and 50 ps of setup and hold,
-and sign-off derates it by 10%. The figures below that rest on this view are
-marked as estimates.
+edge on M4, and its supply rails cross it on M4. The kit gives it a typical
+view only, with 218 ps from clock to read data and 50 ps of setup and hold.
+The views at SS and FF are scaled from it by the ratio between corners of
+two kit cells, the rising and falling delays of ``BUFx2_ASAP7_75t_R`` (A to
+Y) and ``DFFHQNx1_ASAP7_75t_R`` (CLK to QN) in RVT, taken over every point of
+their tables. The SS view takes the largest ratio, 1.600, on delays,
+transitions and timing checks alike, because the access time and the setup
+and hold times of an SRAM come from its internal delays. The FF view takes
+the smallest ratio, 0.670, on delays and transitions, and keeps the typical
+setup and hold times, since smaller ones would relax the hold checks that
+decide the fast corner. The flip-flop's own setup and hold times lie close
+to zero and give no usable ratio. Sign-off derates the array's delays by a
+further 10%. The views are written by ``flow/array_views.py``, and the
+figures that rest on them, given in the following table, are estimates.
+
+======  ===========  ===========  ==========================  =====  =====
+Corner  Delay scale  Check scale  Clock to read data (ps)     Setup  Hold
+======  ===========  ===========  ==========================  =====  =====
+SS      1.600        1.600        349, derated late to 384    80     80
+TT      1.000        1.000        218, derated late to 240    50     50
+FF      0.670        1.000        146, derated early to 131   50     50
+======  ===========  ===========  ==========================  =====  =====
 
 6. Floorplan
 ============
@@ -607,24 +625,29 @@ the free clock, so an idle unit clocks only these. The test enable of each
 gate is ``scan_en``.
 
 The SRAM clock pins are clocked early against the slice registers that drive
-them, by at least 60 ps at the fast corner and about 110 ps at the slow
-corner. The derived figures are given in the following table. They rest on
-the typical view of the SRAM and are estimates.
+them, by at least 30 ps at FF and by 40 to 70 ps at SS. The lead covers the
+hold time of the SRAM, and its upper bound keeps the time that the slice
+needs for its address and write data. The derived figures are given in the
+following table. They rest on the SRAM views of section 5 and are estimates.
 
 =============================  ======================  ======================================
 Path                           Derivation (ps)         Result
 =============================  ======================  ======================================
-Hold into the SRAM at FF       60 - 55 - 8             -3 ps, before the clock-to-output of
-                                                       the launching register
-Address and write setup at SS  714 - 110 - 55 - 21     528 ps for clock-to-output and wire
-Read data to the slice at SS   714 + 110 - 240 - 21    563 ps for wire and register setup
+Hold into the SRAM at FF       30 + 31 - 50 - 8        3 ps, before the wire and logic of
+                                                       the launching path
+Hold into the SRAM at SS       40 + 64 - 80 - 8        16 ps, as above
+Address and write setup at SS  714 - 70 - 80 - 21      543 ps for clock-to-output, logic and
+                                                       wire
+Read data to the slice at SS   714 + 40 - 384 - 21     349 ps for wire, logic and register
+                                                       setup
+Read data hold at FF           131 - 70 - 8            53 ps, before the wire
 =============================  ======================  ======================================
 
-The terms are the period (714), the clock offset (60 or 110), the hold and
-setup times of the SRAM (55 each), its access time (240) and the setup or
-hold uncertainty (21 or 8). The SRAM times are those of the typical view
-derated by 10%. The clock-to-output of the launching register covers the 3
-ps, so the 408 array inputs of each slice need no hold buffers. Skew between
+The terms are the period (714), the clock lead (30 at FF, 40 to 70 at SS,
+and at FF never more than at SS), the smallest clock-to-output of the kit's
+scan flip-flops with the early derate (31 at FF, 64 at SS), the SRAM's
+setup and hold times (80 at SS, 50 at FF), its access time (384 at SS and
+131 at FF, derated) and the setup or hold uncertainty (21 or 8). Skew between
 neighbouring registers is planned at 40 ps or less against the limit of 120
 ps, for the hops between slices and for those between the top and slices 0
 and 7.
@@ -788,11 +811,14 @@ crossing side, the short side, the wire across the 4 um channel and the
 planned skew fit in one period with the uncertainty. With 360 ps for the
 crossing side and 300 ps for the short side, 360 + 300 + 5 + 40 = 705 ps
 against 714 + 21 = 735 ps leaves 30 ps, because each slice takes the
-uncertainty off its own share. The arrays are clocked about 110 ps ahead of
-the slice registers at SS, and their read data comes 218 ps after their clock
-(240 ps with the 10% derate), so the read data arrives about 170 ps after the
-slice's clock with 40 ps of wire in the top. Their inputs need 55 ps of setup
-(derated) before a clock that comes 110 ps early, plus the wire.
+uncertainty off its own share. The arrays are clocked 40 to 70 ps ahead of
+the slice registers at SS, and their read data comes 384 ps after their clock
+(section 5), so with 40 ps of wire in the top it arrives at most 384 ps after
+the slice's clock, taken as 414 ps. Their inputs need 80 ps of setup before a
+clock that comes up to 70 ps early, and the top's wire to them is taken as
+100 ps, since the buffered address routes of the top's sixth sign-off run
+took up to 96 ps. That is 250 ps before the slice's next edge, taken as
+274 ps.
 
 The following table gives each budget as the time inside the slice, from the
 mean clock arrival to the pin or from the pin to the capturing register, with
@@ -808,9 +834,9 @@ Chain input, east        ``tag_in_word``                          in     360    
 Chain outputs, east      ``frag_out_word``, ``shd_out_word``,     out    360          354
                          ``drn_out_word``
 Chain output, west       ``tag_out_word``                         out    300          414
-SRAM address and write   ``*_ren``, ``*_raddr``, ``*_wen``,       out    504          210
+SRAM address and write   ``*_ren``, ``*_raddr``, ``*_wen``,       out    440          274
                          ``*_waddr``, ``*_wdata``, ``*_wmask``
-SRAM read data           ``*_rdata``                              in     534          180
+SRAM read data           ``*_rdata``                              in     300          414
 Pass result and scan     ``pass_found``, ``scan_out``             out    260          454
 Reset and scan           ``rst_n``, ``scan_en``, ``scan_in``      in     260          454
 Position                 ``slice_id``                             in     664          50
