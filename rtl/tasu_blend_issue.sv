@@ -328,10 +328,21 @@ module tasu_blend_issue
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  // From a random start the reset register can read low for the first edges,
+  // before rst_n has reached it, so the checks open only after the first edge
+  // that sees it high. Only the checks read the flag, so synthesis drops it.
+  bit checks_open;
+
+  initial begin
+    checks_open = 1'b0;
+    @(posedge clk iff reset === 1'b1);
+    checks_open = 1'b1;
+  end
+
   one_drain: assert property (@(posedge clk)
-    (reset !== 1'b0) || !drain_start || !draining);
+    !checks_open || (reset !== 1'b0) || !drain_start || !draining);
 
   balance_positive: assert property (@(posedge clk)
-    (reset !== 1'b0) || (!balance[0][15] && !balance[1][15]));
+    !checks_open || (reset !== 1'b0) || (!balance[0][15] && !balance[1][15]));
 
 endmodule

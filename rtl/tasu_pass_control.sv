@@ -505,16 +505,27 @@ module tasu_pass_control
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  // From a random start the reset register can read low for the first edges,
+  // before rst_n has reached it, so the checks open only after the first edge
+  // that sees it high. Only the checks read the flag, so synthesis drops it.
+  bit checks_open;
+
+  initial begin
+    checks_open = 1'b0;
+    @(posedge clk iff reset === 1'b1);
+    checks_open = 1'b1;
+  end
+
   quad_in_pass: assert property (@(posedge clk)
-    (reset !== 1'b0) || !quad_valid || (phase == PHASE_IDLE) || (phase == PHASE_RUN));
+    !checks_open || (reset !== 1'b0) || !quad_valid || (phase == PHASE_IDLE) || (phase == PHASE_RUN));
 
   answer_in_time: assert property (@(posedge clk)
-    (reset !== 1'b0) || !((phase == PHASE_ANSWER) || (phase == PHASE_REPLY)) || (answer_timer < 5'(ANSWER_BOUND)));
+    !checks_open || (reset !== 1'b0) || !((phase == PHASE_ANSWER) || (phase == PHASE_REPLY)) || (answer_timer < 5'(ANSWER_BOUND)));
 
   first_quad_free: assert property (@(posedge clk)
-    (reset !== 1'b0) || !tile_start || (buffer_state[peel_tile] == BUFFER_FREE));
+    !checks_open || (reset !== 1'b0) || !tile_start || (buffer_state[peel_tile] == BUFFER_FREE));
 
   drain_after_done: assert property (@(posedge clk)
-    (reset !== 1'b0) || !drain_done || (buffer_state[drain_turn] == BUFFER_DRAIN));
+    !checks_open || (reset !== 1'b0) || !drain_done || (buffer_state[drain_turn] == BUFFER_DRAIN));
 
 endmodule

@@ -194,13 +194,24 @@ module tasu_return_buffer
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  // From a random start the reset register can read low for the first edges,
+  // before rst_n has reached it, so the checks open only after the first edge
+  // that sees it high. Only the checks read the flag, so synthesis drops it.
+  bit checks_open;
+
+  initial begin
+    checks_open = 1'b0;
+    @(posedge clk iff reset === 1'b1);
+    checks_open = 1'b1;
+  end
+
   no_overflow: assert property (@(posedge clk)
-    (reset !== 1'b0) || !store_push || store_pop || (store_count < 3'(STORE)));
+    !checks_open || (reset !== 1'b0) || !store_push || store_pop || (store_count < 3'(STORE)));
 
   take_from_head: assert property (@(posedge clk)
-    (reset !== 1'b0) || !head_take || head_valid);
+    !checks_open || (reset !== 1'b0) || !head_take || head_valid);
 
   backlog_bound: assert property (@(posedge clk)
-    (reset !== 1'b0) || (credit_backlog <= 4'(SHD_CREDITS)));
+    !checks_open || (reset !== 1'b0) || (credit_backlog <= 4'(SHD_CREDITS)));
 
 endmodule

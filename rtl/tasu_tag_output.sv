@@ -187,16 +187,27 @@ module tasu_tag_output
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  // From a random start the reset register can read low for the first edges,
+  // before rst_n has reached it, so the checks open only after the first edge
+  // that sees it high. Only the checks read the flag, so synthesis drops it.
+  bit checks_open;
+
+  initial begin
+    checks_open = 1'b0;
+    @(posedge clk iff reset === 1'b1);
+    checks_open = 1'b1;
+  end
+
   credit_bound: assert property (@(posedge clk)
-    (reset !== 1'b0) || (credit_count <= 7'(TAG_CREDITS_MAX)));
+    !checks_open || (reset !== 1'b0) || (credit_count <= 7'(TAG_CREDITS_MAX)));
 
   credit_cover: assert property (@(posedge clk)
-    (reset !== 1'b0) || !credit_take || (credit_count != '0));
+    !checks_open || (reset !== 1'b0) || !credit_take || (credit_count != '0));
 
   payload_expected: assert property (@(posedge clk)
-    (reset !== 1'b0) || !west_word.valid || (inflight[west_word.tile] != '0));
+    !checks_open || (reset !== 1'b0) || !west_word.valid || (inflight[west_word.tile] != '0));
 
   closing_alone: assert property (@(posedge clk)
-    (reset !== 1'b0) || !close_ready || !west_word.valid);
+    !checks_open || (reset !== 1'b0) || !close_ready || !west_word.valid);
 
 endmodule
