@@ -1,5 +1,5 @@
 # ============================================================================
-# place.tcl : timing-driven global placement and scan stitching
+# place.tcl : global placement, scan stitching and spare cells
 # ============================================================================
 
 set stage_input $::env(LEVEL_DIR)/4_pdn.odb
@@ -99,6 +99,14 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
     set tied $source
   }
   puts "scan chain $chain: [llength $ordered] flops"
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# A level whose settings name no spare cells gets none.
+if {[info exists ::env(SPARE_CELLS)]} {
+  source flow/spares.tcl
 }
 
 estimate_parasitics -placement

@@ -53,6 +53,10 @@ foreach {level def} $arguments {
       cannot_check "$def uses $master_name, which no LEF holds"
     }
     if {![string match CORE* [$master getType]] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    # Spare cells (spare_*) are left out of both counts. They carry no logic
+    # until a change connects them, and in the base they would lower both
+    # shares.
+    if {[string match spare_* $name]} continue
     set area [expr {double([$master getWidth]) * [$master getHeight] / [$db getDbuPerMicron] ** 2}]
     incr cells
     set cell_area [expr {$cell_area + $area}]
