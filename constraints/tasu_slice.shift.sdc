@@ -62,12 +62,12 @@ set_output_delay {*}$outside -max [expr {$period - $near}]     [get_ports {tag_o
 # ----------------------------------------------------------------------------
 # Array ports
 # ----------------------------------------------------------------------------
-# The arrays stand beside the slice and are clocked 40 to 80 ps before its
+# The arrays stand beside the slice and are clocked 40 to 90 ps before its
 # registers at SS. Read data leaves an array 384 ps after its clock (218 ps
 # typical, scaled to SS and derated) and reaches the slice after 40 ps of wire
 # in the top, at most 384 ps after the slice's edge, taken as 414 ps. Address,
 # enable, mask and write data must reach the array 80 ps (setup at SS) before
-# its clock, after up to 100 ps of buffered wire in the top, which is 260 ps
+# its clock, after up to 100 ps of buffered wire in the top, which is 270 ps
 # before the slice's next edge, taken as 274 ps.
 set array_read  300
 set array_write 440

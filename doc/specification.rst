@@ -625,7 +625,7 @@ the free clock, so an idle unit clocks only these. The test enable of each
 gate is ``scan_en``.
 
 The SRAM clock pins are clocked early against the slice registers that drive
-them, by at least 30 ps at FF and by 40 to 80 ps at SS. The lead covers the
+them, by at least 30 ps at FF and by 40 to 90 ps at SS. The lead covers the
 hold time of the SRAM, and its upper bound keeps the time that the slice
 needs for its address and write data. The derived figures are given in the
 following table. They rest on the SRAM views of section 5 and are estimates.
@@ -636,14 +636,14 @@ Path                           Derivation (ps)         Result
 Hold into the SRAM at FF       30 + 31 - 50 - 8        3 ps, before the wire and logic of
                                                        the launching path
 Hold into the SRAM at SS       40 + 64 - 80 - 8        16 ps, as above
-Address and write setup at SS  714 - 80 - 80 - 21      533 ps for clock-to-output, logic and
+Address and write setup at SS  714 - 90 - 80 - 21      523 ps for clock-to-output, logic and
                                                        wire
 Read data to the slice at SS   714 + 40 - 384 - 21     349 ps for wire, logic and register
                                                        setup
-Read data hold at FF           131 - 80 - 8            43 ps, before the wire
+Read data hold at FF           131 - 90 - 8            33 ps, before the wire
 =============================  ======================  ======================================
 
-The terms are the period (714), the clock lead (30 at FF, 40 to 80 at SS,
+The terms are the period (714), the clock lead (30 at FF, 40 to 90 at SS,
 and at FF never more than at SS), the smallest clock-to-output of the kit's
 scan flip-flops with the early derate (31 at FF, 64 at SS), the SRAM's
 setup and hold times (80 at SS, 50 at FF), its access time (384 at SS and
@@ -811,13 +811,13 @@ crossing side, the short side, the wire across the 4 um channel and the
 planned skew fit in one period with the uncertainty. With 360 ps for the
 crossing side and 300 ps for the short side, 360 + 300 + 5 + 40 = 705 ps
 against 714 + 21 = 735 ps leaves 30 ps, because each slice takes the
-uncertainty off its own share. The arrays are clocked 40 to 80 ps ahead of
+uncertainty off its own share. The arrays are clocked 40 to 90 ps ahead of
 the slice registers at SS, and their read data comes 384 ps after their clock
 (section 5), so with 40 ps of wire in the top it arrives at most 384 ps after
 the slice's clock, taken as 414 ps. Their inputs need 80 ps of setup before a
-clock that comes up to 80 ps early, and the top's wire to them is taken as
+clock that comes up to 90 ps early, and the top's wire to them is taken as
 100 ps, since the buffered address routes of the top's sixth sign-off run
-took up to 96 ps. That is 260 ps before the slice's next edge, taken as
+took up to 96 ps. That is 270 ps before the slice's next edge, taken as
 274 ps.
 
 The following table gives each budget as the time inside the slice, from the

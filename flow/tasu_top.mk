@@ -88,7 +88,7 @@ export GROUTE_HOLD_REPAIR := 0
 # The arrays come off the clock before the tree and hang on it after, each
 # group on a branch of its own that clocks it at least ARRAY_CLOCK_LEAD ps
 # (slow corner) and ARRAY_CLOCK_FAST_LEAD ps (fast corner) ahead of its
-# slice's registers. The slice's array port budgets allow up to 80 ps at SS.
+# slice's registers. The slice's array port budgets allow up to 90 ps at SS.
 export ARRAY_MASTER          := fakeregfile_128x64
 export PRE_CTS_TCL           := flow/tasu_top.array_detach.tcl
 export POST_CTS_TCL          := flow/tasu_top.array_clocks.tcl

@@ -24,7 +24,7 @@ FIGURES = {
 # slice's array port budgets at SS.
 ARRAY_LEADS = {
     "fast": (30.0, None),
-    "slow": (40.0, 80.0),
+    "slow": (40.0, 90.0),
 }
 ARRAY_BRANCHES = 16
 

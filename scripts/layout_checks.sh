@@ -100,7 +100,7 @@ misses flow_gate_array_lead "array lead at FF" scripts/flow_gate.py top "$faults
 
 mkdir -p "$faults/top_reports_slow"
 cp build/top/reports/11_eco.*.rpt "$faults/top_reports_slow/" 2> /dev/null
-sed -i '0,/^u_slice3   north .*/s//u_slice3   north       200.0       85.0/' \
+sed -i '0,/^u_slice3   north .*/s//u_slice3   north       200.0       95.0/' \
   "$faults/top_reports_slow/11_eco.hierarchy.rpt" 2> /dev/null
 misses flow_gate_array_lead_slow "array lead at SS, most" scripts/flow_gate.py top "$faults/top_reports_slow"
 
