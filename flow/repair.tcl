@@ -13,6 +13,14 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 buffer_ports
 
+# Every port that switches must keep a buffer, and setup repair removes
+# buffers that it finds slow, so the port buffers are kept from the repairs.
+foreach inst [$block getInsts] {
+  if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+    set_dont_touch [$inst getName]
+  }
+}
+
 # The electrical repair also buffers the scan enable, which case analysis
 # holds in both modes, and shares the tie cells out by place.
 source $::env(ELECTRICAL_REPAIR_TCL)
