@@ -11,7 +11,8 @@ tile at 4x MSAA, peels them into depth-ordered layers, sends the tags of each
 layer to shading dispatch, blends the shaded colors front to back and drains
 the resolved samples of the tile. Everything is synchronous to ``clk``, and all
 ports are sampled and driven on its rising edge. This document states what is
-seen at the ports and gives every rule that verification needs.
+seen at the ports, and at the slice registers and array pins of sections 9 and
+10, and gives every rule that verification needs.
 
 1. Conventions
 ==============
@@ -445,6 +446,59 @@ bits and tags into each passing tag word from the head of its FIFO. Slice
 ``n`` fills drain slots whose pixel is ``n / 2`` with its own samples, at
 subsamples ``2 * (n % 2)`` and ``2 * (n % 2) + 1``.
 
+9.5 Found flags
+---------------
+
+Each slice holds found flags in four groups, one for each tile buffer ``b``
+and parity ``p``, numbered ``2b + p``. A group has one flag for each quad
+position and own sample. A set flag means that the sample took a key on the
+last pass of parity ``p`` in buffer ``b``, which the next pass reads to skip
+samples that found nothing and the tag FIFO reads for the tag word.
+
+Below, the reset register is the slice's own, which takes ``rst_n`` of the
+slice one edge later, and an event at an edge is one that the edge samples.
+The flags change only as the following table gives, and are all clear after
+reset.
+
+=======================================  ===================================================
+Event at an edge                         Effect at that edge
+=======================================  ===================================================
+Reset register high                      every flag of the four groups clears
+``kt_wen`` high, ``kt_waddr`` = {b, q}   flags of quad ``q`` in group ``2b`` take an OR with
+                                         ``kt_wmask[1:0]``, and in group ``2b + 1`` with
+                                         ``kt_wmask[3:2]``, bit ``s`` for own sample ``s``
+Hop register holds a fragment word with  group ``2b + p`` clears, where ``b`` and ``p`` are
+``valid``, ``pass_start`` and not        the word's ``tile`` and ``parity``
+``sweep``
+Write and clear of one group together    the group clears, and the write sets nothing
+=======================================  ===================================================
+
+A write therefore never sets a flag of another buffer or parity than its
+own, and a group keeps its flags after its tile has drained, until the next
+pass of that buffer and parity starts or the unit is reset.
+
+9.6 Tag FIFO occupancy
+----------------------
+
+The occupancy of a slice's tag FIFO is the number of entries that it holds.
+It changes only as the following table gives.
+
+=====================================  =====================================================
+Event at an edge                       Occupancy after the edge
+=====================================  =====================================================
+Reset register high                    0
+Push                                   one more, for each mark or sweep request at the end
+                                       of the slice's compare stage (``h + 3``, section 9.4)
+Pop                                    one less, for each valid tag word that enters the
+                                       slice's tag hop register while the FIFO is not empty
+Push and pop together                  unchanged
+=====================================  =====================================================
+
+The FIFO is empty when its occupancy is 0. An empty FIFO fills nothing: the
+mask bits and tags that it would OR into a passing word are all zero. Every
+tag word passes a slice after the request that pushed its entry there, so no
+valid word reaches an empty FIFO, and the occupancy never exceeds 20.
+
 10. Memories
 ============
 
@@ -466,3 +520,16 @@ Port            Dir    Width  Function
 ==============  =====  =====  =======================================
 
 With ``ren`` low the read data holds its last value.
+
+10.1 Enables
+------------
+
+An array may be enabled only for a tile in flight. A tile is in flight from
+the edge after the one that transfers its first quad (section 3.2) up to the
+edge that samples its last pixel, with ``drn_valid`` and ``drn_last`` high
+(section 6.2). A reset ends every tile in flight at edge ``t + 2`` (section
+7). From edge ``t + 3`` of the first reset on, ``ren`` and ``wen`` of every
+array wrapper (``u_kd0_N``, ``u_kd1_N``, ``u_kt_N``, ``u_col0_N`` and
+``u_col1_N`` for ``N`` = 0 to 7) are low at every edge at which no tile is in
+flight. The wrapper passes both straight to the macro's ``ren_in`` and
+``wen_in``.
