@@ -489,6 +489,14 @@ register drives their writes, and the shaded chain carries either a blend or
 a drain command in a cycle to the color reads. The ports therefore do not
 conflict.
 
+An array is enabled only for the accesses in the table above, all of which
+serve a tile in flight, and never while the unit holds no tile. An enabled
+array costs about as much as the whole idle unit: the kit's view gives each
+array 7.7 mW at the clock rate, and the standard cells of the idle unit draw
+8.17 mW in the workload's idle window (``scripts/idle_power.tcl`` on the
+final netlists). Interface section 10.1 gives the rule that the testbench
+checks.
+
 The macro is 8.36 um wide and 33.6 um tall. Its signal pins lie on one long
 edge on M4, and its supply rails cross it on M4. The kit gives it a typical
 view only, with 218 ps from clock to read data and 50 ps of setup and hold.
