@@ -266,3 +266,37 @@ POWER_THREADS ?= 4
 idle-power:
 	THREADS=$(POWER_THREADS) tools/power_sim.sh
 	scripts/idle_power.tcl
+
+# ============================================================================
+# Unit sizes
+# ============================================================================
+# make unit-sizes synthesizes each level flat, with its units kept apart and
+# with the flat netlist grouped by unit, and reports cells, area and registers
+# by unit. It runs no stage of the flow. The top reads copies of the slice and
+# array views that the first run makes, so that a rebuild of build/ cannot
+# change them between runs; delete UNIT_SIZES_DIR to take new ones.
+
+UNIT_SIZES_DIR     ?= build/unit_sizes
+UNIT_SIZES_THREADS ?= 4
+UNIT_HIERARCHIES   ?= flat kept grouped
+
+.PHONY: unit-sizes unit-sizes-level
+
+unit-sizes:
+	@$(MAKE) --no-print-directory LEVEL=slice unit-sizes-level
+	@$(MAKE) --no-print-directory LEVEL=top unit-sizes-level
+
+ifneq ($(LEVEL),)
+UNIT_VIEWS := $(UNIT_SIZES_DIR)/views
+
+unit-sizes-level:
+	@mkdir -p $(UNIT_SIZES_DIR)/$(LEVEL) $(UNIT_VIEWS)
+	@$(foreach lib,$(BLOCK_LIB_FILES),test -f $(UNIT_VIEWS)/$(notdir $(lib)) || cp $(lib) $(UNIT_VIEWS)/ &&) true
+	@for hierarchy in $(UNIT_HIERARCHIES); do \
+	  log=$(UNIT_SIZES_DIR)/$(LEVEL)/$$hierarchy.log; \
+	  THREADS=$(UNIT_SIZES_THREADS) UNIT_HIERARCHY=$$hierarchy UNIT_LEVEL_DIR=$(UNIT_SIZES_DIR)/$(LEVEL) \
+	    BLOCK_LIB_FILES="$(addprefix $(UNIT_VIEWS)/,$(notdir $(BLOCK_LIB_FILES)))" \
+	    $(SYNTH) tools/unit_sizes.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  cat $(UNIT_SIZES_DIR)/$(LEVEL)/$$hierarchy/units.rpt; echo; \
+	done
+endif
