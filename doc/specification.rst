@@ -29,10 +29,15 @@ The ports and their rules are given in the document *Translucency auto-sort
 unit interface*, whose sections are cited below as interface sections. The
 chain words are the packed structures of the package ``tasu_pkg``.
 
-The planned size is 39,000 cells in each slice and 18,000 in the top, about
-330,000 cells in all. At one blend lane the unit shrinks to about 220,000
-cells, or about 25,000 in each slice. These sizes are estimates until
-synthesis, and section 12 records the measured figures.
+The unit synthesizes to about 222,000 standard cells at two blend lanes,
+26,400 in each slice and 11,000 in the top, besides the 40 SRAM macros. At
+one blend lane it comes to about 164,000 cells, or about 19,200 in each
+slice. The estimate before synthesis was 39,000 cells in each slice and
+18,000 in the top, about 330,000 in all. It was made for each level as a
+whole, and the units were sized by their registers only. The slice has about
+15% more registers than planned but 5.0 cells a register against the 8.5 of
+the estimate, because most of its registers hold data with little logic
+behind them. Section 12 gives the synthesized size of each unit.
 
 1.1 Levels and names
 --------------------
@@ -882,4 +887,52 @@ Top core                              507.6 x 215 um         519.53 x 205.20 um,
 The slice outline was sized from its synthesized cell area with the scan
 flops counted at 62% utilization and 2.5:1, and the top's die from two rows
 of arrays, the slice and the gaps between them in height, with its end
-columns widened to reach 2.5:1.
+columns widened to reach 2.5:1. Both sizes were frozen at that point (slice
+die at most 6,915 um2, top die at most 109,760 um2) and are settings of the
+floorplan since, so that a later synthesis changes only the utilization.
+
+The synthesized size of each unit is given in the following table, from the
+synthesis of each level with its units kept apart (``runs/unit_sizes.rst``,
+runs *slice kept* and *top kept*), at two blend lanes. The plan gave cells
+for each level only, so a unit's planned figure is its registers. The level
+rows give the flat synthesis that the flow builds, which is 1.4% below the
+sum of the slice's units and 0.4% below that of the top's.
+
+=====================  ===========================  =======================  =========  =======  ==========
+Unit                   Function                     Planned                  Registers  Cells    Area (um2)
+=====================  ===========================  =======================  =========  =======  ==========
+``u_*_stage``          chain hop registers, four    1,386 registers          1,386      3,312    512.6
+                       stages
+``u_peel``             peel unit and ``found``      512 registers and a      1,246      4,450    676.7
+                       flags                        pipeline
+``u_tag_queue``        tag FIFO                     680 registers            695        1,454    291.0
+``u_color_flags``      ``color_valid`` flags        256 registers            256        1,222    165.0
+``u_blend``            blend lanes                  a pipeline               1,542      15,502   1,945.0
+``u_drain_hold``       drain hold register          128 registers            144        683      77.9
+``tasu_slice``         reset register, buffers      1 register               1          167      12.5
+Slice, flat            sum, with logic shared       39,000 cells, 4,600      5,270      26,419   3,659.7
+                       across the units             registers, 4,400 um2
+``u_frag_input``       fragment input register      553 registers            562        1,137    190.1
+``u_pass_control``     pass controller, issue       128 registers in the     804        2,416    357.8
+                       register, maps, sweeps,      maps, the issue
+                       tile buffers                 register and control
+``u_tag_output``       tag credits and tag output   7-bit counter and the    315        1,047    145.2
+                                                    output register
+``u_return_buffer``    return buffer                2,232 registers and      2,535      4,587    945.9
+                                                    the credit
+``u_blend_issue``      blend and drain issue        command register and     457        1,246    193.9
+                                                    scoreboard
+``u_east``             east column                  4 registers and the      298        600      100.5
+                                                    drain output register
+``u_reset``            reset registers              2 registers              2          5        0.8
+``tasu_top``           buffers and tie cells                                 0          16       1.1
+Top, flat              sum, with logic shared       18,000 cells, about      4,973      11,010   1,932.8
+                       across the units             4,200 bits and control
+Unit, flat             8 slices and the top         330,000 cells            47,133     222,362  31,210.3
+Unit, flat, one lane   8 slices and the top         about 220,000 cells      42,133     164,491  24,012.3
+=====================  ===========================  =======================  =========  =======  ==========
+
+The largest difference is the blend, 58% of the slice, whose eight
+multiply-adds take 10,137 cells. The kit's scan flip-flop has an inverting
+output only, so nearly every register also drives an inverter (5,938 against
+5,270 flip-flops in the slice).
