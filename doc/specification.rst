@@ -933,6 +933,6 @@ Unit, flat, one lane   8 slices and the top         about 220,000 cells      42,
 =====================  ===========================  =======================  =========  =======  ==========
 
 The largest difference is the blend, 58% of the slice, whose eight
-multiply-adds take 10,137 cells. The kit's scan flip-flop has an inverting
+multiply-adds take 10,137 cells. The flip-flops that synthesis may use have an inverting
 output only, so nearly every register also drives an inverter (5,938 against
 5,270 flip-flops in the slice).
