@@ -186,13 +186,39 @@ image: $(LEVEL_DIR)/$(DESIGN_NAME).png
 
 VIEW_CORNERS := SS TT FF
 
+# Libraries of one corner: the kit's cells and the level's blocks, whose
+# views carry the corner in their names.
+view_macro_libs = $(subst .SS.lib,.$(1).lib,$(MACRO_LIB_FILES))
+view_libs       = $(call corner_libs,$(1),$(PNR_VTS)) $(call view_macro_libs,$(1))
+$(foreach corner,$(VIEW_CORNERS),$(eval VIEW_LIBS_$(corner) = $$(call view_libs,$(corner))))
+
+# A view counts an input's driving cell into each of its arcs. The slice's
+# constraints leave their drivers out while views are written, and the top's
+# views read a copy of its constraints without them.
+ifeq ($(LEVEL),top)
+VIEW_SDC := $(LEVEL_DIR)/views/$(DESIGN_NAME).views.sdc
+
+$(VIEW_SDC): $(SDC_FILE)
+	@mkdir -p $(@D)
+	@sed '/^ *set_driving_cell /d' $< > $@
+	@! grep -q '^ *set_driving_cell' $@
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(LEVEL_DIR)/views/$(DESIGN_NAME).$(corner).lib: $(VIEW_SDC) $(call view_macro_libs,$(corner))))
+else
+VIEW_SDC := $(SDC_FILE)
+endif
+
 $(LEVEL_DIR)/views/$(DESIGN_NAME).%.lib: $(LEVEL_DIR)/final.odb flow/views.tcl flow/load.tcl
 	@mkdir -p $(LEVEL_DIR)/views
 	@echo "views at $*"
-	@VIEW_CORNER=$* LIB_FILES="$(call corner_libs,$*,$(PNR_VTS))" \
-	  $(call run_pnr,flow/views.tcl,$(LOGS)/views_$*.log) || (tail -20 $(LOGS)/views_$*.log; false)
+	@VIEW_CORNER=$* LIB_FILES="$(call corner_libs,$*,$(PNR_VTS))" MACRO_LIB_FILES="$(call view_macro_libs,$*)" \
+	  SDC_FILE=$(VIEW_SDC) $(call run_pnr,flow/views.tcl,$(LOGS)/views_$*.log) || (tail -20 $(LOGS)/views_$*.log; false)
 
-views: $(foreach corner,$(VIEW_CORNERS),$(LEVEL_DIR)/views/$(DESIGN_NAME).$(corner).lib)
+# The abstract comes from the same run as the slow view.
+$(LEVEL_DIR)/views/$(DESIGN_NAME).lef: $(LEVEL_DIR)/views/$(DESIGN_NAME).SS.lib
+	@test -f $@
+
+views: $(foreach corner,$(VIEW_CORNERS),$(LEVEL_DIR)/views/$(DESIGN_NAME).$(corner).lib) $(LEVEL_DIR)/views/$(DESIGN_NAME).lef
 
 $(ARRAY_VIEWS)/fakeregfile_128x64.SS.lib $(ARRAY_VIEWS)/fakeregfile_128x64.TT.lib \
 $(ARRAY_VIEWS)/fakeregfile_128x64.FF.lib &: flow/array_views.py
@@ -232,18 +258,60 @@ endif
 # Tests, hand-off and sign-off
 # ============================================================================
 # make test checks the model, the vectors and the RTL. make handoff builds
-# both levels to GDS with the slice's views, and make checks runs the
-# project's own checks of the netlists and layouts. make signoff does all
-# of that and runs the sign-off command on the slice and then on the top.
+# both levels to GDS with their views and gathers what integration takes in
+# build/handoff, with a MANIFEST of its files. make checks runs the project's
+# own checks of the netlists, layouts and views. make signoff does all of
+# that and runs the sign-off command on the slice and then on the top.
 
-.PHONY: test handoff checks signoff
+.PHONY: test handoff handoff-folder checks signoff
 
 test:
 	scripts/test.sh
 
 handoff:
 	@$(MAKE) --no-print-directory route-slice gds-slice views-slice image-slice
-	@$(MAKE) --no-print-directory route-top gds-top image-top
+	@$(MAKE) --no-print-directory route-top gds-top image-top views-top
+	@$(MAKE) --no-print-directory LEVEL=top handoff-folder
+
+ifeq ($(LEVEL),top)
+HANDOFF := build/handoff
+
+# Each file of the folder as FILE:SOURCE
+HANDOFF_FILES := \
+  top/tasu_top.gds:$(LEVEL_DIR)/final.gds \
+  top/tasu_top.lef:$(LEVEL_DIR)/views/tasu_top.lef \
+  $(foreach corner,$(VIEW_CORNERS),top/tasu_top.$(corner).lib:$(LEVEL_DIR)/views/tasu_top.$(corner).lib) \
+  top/tasu_top.v:$(LEVEL_DIR)/final.v \
+  top/tasu_top.spef:$(LEVEL_DIR)/final.spef \
+  top/tasu_top.func.sdc:$(LEVEL_DIR)/handoff/tasu_top.func.sdc \
+  top/tasu_top.shift.sdc:$(LEVEL_DIR)/handoff/tasu_top.shift.sdc \
+  slice/tasu_slice.gds:build/slice/final.gds \
+  slice/tasu_slice.lef:build/slice/views/tasu_slice.lef \
+  $(foreach corner,$(VIEW_CORNERS),slice/tasu_slice.$(corner).lib:build/slice/views/tasu_slice.$(corner).lib) \
+  slice/tasu_slice.v:build/slice/final.v \
+  slice/tasu_slice.spef:build/slice/final.spef \
+  pin_alignment.rpt:$(LEVEL_DIR)/handoff/pin_alignment.rpt
+
+handoff_file   = $(word 1,$(subst :, ,$(1)))
+handoff_source = $(word 2,$(subst :, ,$(1)))
+
+# The constraints are read in the session of their own mode.
+$(LEVEL_DIR)/handoff/$(DESIGN_NAME).%.sdc: $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.spef constraints/$(DESIGN_NAME).%.sdc \
+                                            flow/handoff.tcl flow/load.tcl
+	@mkdir -p $(@D)
+	@HANDOFF_MODE=$* HANDOFF_SDC=$@ SDC_FILE=constraints/$(DESIGN_NAME).$*.sdc \
+	  $(call run_pnr,flow/handoff.tcl,$(LOGS)/handoff_$*.log) || (tail -20 $(LOGS)/handoff_$*.log; false)
+
+$(LEVEL_DIR)/handoff/pin_alignment.rpt: $(LEVEL_DIR)/final.odb flow/handoff_pins.tcl flow/load.tcl
+	@mkdir -p $(@D)
+	@HANDOFF_PINS=$@ $(call run_pnr,flow/handoff_pins.tcl,$(LOGS)/handoff_pins.log) || (tail -20 $(LOGS)/handoff_pins.log; false)
+
+handoff-folder: $(foreach entry,$(HANDOFF_FILES),$(call handoff_source,$(entry))) flow/handoff_manifest.tcl
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/top $(HANDOFF)/slice
+	@$(foreach entry,$(HANDOFF_FILES),cp $(call handoff_source,$(entry)) $(HANDOFF)/$(call handoff_file,$(entry)) &&) true
+	@tclsh flow/handoff_manifest.tcl $(HANDOFF) $(LEVEL_DIR)/final.v
+endif
 
 checks: handoff
 	scripts/layout_checks.sh
