@@ -2,8 +2,8 @@
 # ============================================================================
 # layout_checks.sh : own checks of the netlists and layouts of both levels
 # ============================================================================
-# Usage: scripts/layout_checks.sh    (after make route-slice views-slice
-# route-top; prints one line per check and a closing count)
+# Usage: scripts/layout_checks.sh    (after make handoff; prints one line
+# per check and a closing count)
 
 set -uo pipefail
 
@@ -112,5 +112,33 @@ misses flow_gate_array_lead_slow "array lead at SS, most" scripts/flow_gate.py t
 check power_sim tools/power_sim.sh
 check idle_power scripts/idle_power.tcl
 check idle_power_inputs bash -c "scripts/idle_power.tcl $faults/none.saif $faults/none.saif; [ \$? -eq 2 ]"
+
+# ----------------------------------------------------------------------------
+# Hand-off views against the routed layouts, and their runs on planted faults
+# ----------------------------------------------------------------------------
+# The checks read the folder that make handoff gathers. Each timing view of
+# the top is timed against the routed top in its own corner, with the
+# slices' and the arrays' views of that corner.
+handoff=build/handoff
+check views_lef_top scripts/check_views_lef.py $handoff/top/tasu_top.lef build/top/final.def
+check views_lef_slice scripts/check_views_lef.py $handoff/slice/tasu_slice.lef build/slice/final.def
+for corner in SS TT FF; do
+  check views_lib_top_$corner scripts/check_views_lib.tcl top $corner $handoff/top/tasu_top.$corner.lib
+done
+check views_gds_top scripts/check_views_gds.py $handoff/top/tasu_top.gds build/top/final.def \
+  tasu_slice=build/slice/final.def
+check views_gds_slice scripts/check_views_gds.py $handoff/slice/tasu_slice.gds build/slice/final.def
+
+views=$out/view_faults
+mkdir -p "$views"
+misses views_lef_faults "pin names|pin layers|pin places" bash -c \
+  "tests/view_faults.py lef $handoff/top/tasu_top.lef $views/tasu_top.lef &&
+   scripts/check_views_lef.py $views/tasu_top.lef build/top/final.def"
+misses views_lib_faults "SS input setup|SS output delay, late" bash -c \
+  "tests/view_faults.py lib $handoff/top/tasu_top.SS.lib $views/tasu_top.SS.lib &&
+   scripts/check_views_lib.tcl top SS $views/tasu_top.SS.lib"
+misses views_gds_faults "tasu_top instances|tasu_top vias|cells with a drawing" bash -c \
+  "tests/view_faults.py gds $handoff/top/tasu_top.gds $views/tasu_top.gds &&
+   scripts/check_views_gds.py $views/tasu_top.gds build/top/final.def tasu_slice=build/slice/final.def"
 
 summary
