@@ -69,6 +69,15 @@ export PLACE_DENSITY := 0.70
 export SETUP_MARGIN  := 0
 export STITCH_STRIP  := 5.4
 
+# Spare cells for metal-only changes, in clusters of SPARE_CELLS with one tie
+# cell each, on a grid of SPARE_PITCH um (about 1% of the top's own cell
+# area). Grid points over the blocks and arrays get no cluster.
+export SPARE_CELLS   := $(addsuffix _ASAP7_75t_R,INVx2 INVx2 BUFx2 BUFx2 NAND2x1 NAND2x1 \
+                          NOR2x1 NOR2x1 AOI21x1 OAI21x1 AOI22x1 OAI22x1)
+export SPARE_TIE     := TIELOx1_ASAP7_75t_R
+export SPARE_PITCH   := 28
+build/top/5_place.odb: flow/spares.tcl
+
 # The electrical repair keeps 10% of each slew limit in hand, because the
 # sign-off found the scan enable 2% over its limit where the flow saw none.
 export SLEW_MARGIN   := 10
