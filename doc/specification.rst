@@ -737,16 +737,16 @@ view of the SRAM gives at the clock rate, so each SRAM draws 10.7 mW there,
 on 281 um2 at the die's upper and lower edges. The top's straps are sized for
 that current, as the following table gives.
 
-=====  ======  ==========  ==========  ======================================
-Layer  Width   Pitch of    Where       Role
+=====  ======  ===========  ==========  ======================================
+Layer  Width   Pitch of     Where       Role
        (um)    a pair (um)
-=====  ======  ==========  ==========  ======================================
-M5     0.216   1.0         each SRAM   joins the SRAM's M4 rails
-M6     0.544   2.7         each SRAM   joins the M5 straps to M7
-M7     0.544   5.4         core        reaches the slices' M6 straps
-M8     1.6     5.6         core        spreads the bump current
-M9     1.6     5.6         core        holds the feed points under the bumps
-=====  ======  ==========  ==========  ======================================
+=====  ======  ===========  ==========  ======================================
+M5     0.216   1.0          each SRAM   joins the SRAM's M4 rails
+M6     0.544   2.7          each SRAM   joins the M5 straps to M7
+M7     0.544   5.4          core        reaches the slices' M6 straps
+M8     1.6     5.6          core        spreads the bump current
+M9     1.6     5.6          core        holds the feed points under the bumps
+=====  ======  ===========  ==========  ======================================
 
 11. Budgets
 ===========

@@ -82,14 +82,14 @@ array ``u_col1_1``, where the denser straps take M5 and M6 tracks, and 1.2%
 of the die above 100%. The detailed route left no violation. A second build
 from the same commit wrote the same ``final.def`` (same MD5).
 
-====================================  ==========  ==========
-Figure (flow)                         Fourth run  Now
-====================================  ==========  ==========
-setup slack at SS                     +38.6 ps    +9.6 ps
-hold slack at FF                      +4.0 ps     +2.8 ps
-cell area                             3,254.5     3,313.1
-hold cells (``scripts/cell_mix.tcl``)  3.92%       5.64%
-====================================  ==========  ==========
+======================================  ==========  ==========
+Figure (flow)                           Fourth run  Now
+======================================  ==========  ==========
+setup slack at SS                       +38.6 ps    +9.6 ps
+hold slack at FF                        +4.0 ps     +2.8 ps
+cell area                               3,254.5     3,313.1
+hold cells (``scripts/cell_mix.tcl``)   3.92%       5.64%
+======================================  ==========  ==========
 
 The worst setup path stays inside the top, from the return buffer's head to
 the pass controller's buffer state, 16 cells long; the layout change moved
