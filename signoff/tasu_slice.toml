@@ -134,3 +134,73 @@ output_ns = [0.0, 9.740]
 name      = ["*"]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
+
+# ----------------------------------------------------------------------------
+# Faults in the project's own checks
+# ----------------------------------------------------------------------------
+# Planted at a release, each in the sign-off's copy of the project and its
+# build by tests/faults/plant.py. The check's own command must then fail and
+# print the text under says, which it never prints on a clean build.
+[[fault]]
+name    = "scan_flush_tied_enable"
+build   = "python3 tests/faults/plant.py slice_scan_enable"
+command = "tools/scan_flush.sh slice"
+says    = "BENCH FAIL scan_flush chain"
+needs   = ["build/slice/final.v"]
+release = true
+
+[[fault]]
+name    = "floorplan_moved_chain_pin"
+build   = "python3 tests/faults/plant.py slice_chain_pin"
+command = "scripts/check_floorplan.tcl slice build/slice/7_detail.def"
+says    = "chain pin pairs: frag_in_word"
+needs   = ["build/slice/7_detail.def", "build/slice/2_floorplan.def"]
+release = true
+
+[[fault]]
+name    = "floorplan_open_chain"
+build   = "python3 tests/faults/plant.py slice_chain_open"
+command = "scripts/check_floorplan.tcl slice build/slice/7_detail.def"
+says    = "scan chains: scan_in"
+needs   = ["build/slice/7_detail.def", "build/slice/2_floorplan.def"]
+release = true
+
+[[fault]]
+name    = "cell_mix_slvt"
+build   = "python3 tests/faults/plant.py slice_slvt"
+command = "scripts/cell_mix.tcl slice build/slice/final.def"
+says    = "slice SLVT cells: "
+needs   = ["build/slice/final.def"]
+release = true
+
+[[fault]]
+name    = "cell_mix_hold_names"
+build   = "python3 tests/faults/plant.py slice_hold_names"
+command = "scripts/cell_mix.tcl slice build/slice/final.def"
+says    = "slice hold buffer area: "
+needs   = ["build/slice/final.def"]
+release = true
+
+[[fault]]
+name    = "flow_gate_negative_setup"
+build   = "python3 tests/faults/plant.py slice_setup"
+command = "scripts/flow_gate.py slice"
+says    = "-5.0 ps   MISS"
+release = true
+
+[[fault]]
+name    = "flow_gate_router_violation"
+build   = "python3 tests/faults/plant.py slice_router"
+command = "scripts/flow_gate.py slice"
+says    = "router violations                 1      MISS"
+release = true
+
+# The equivalence run takes the newest netlist of an unbroken run of stage
+# outputs, so every stage database goes into the copy with its time stamp.
+[[fault]]
+name    = "equiv_swapped_inputs"
+build   = "python3 tests/faults/plant.py slice_gate_inputs"
+command = "make --no-print-directory equiv-slice"
+says    = "FAIL equiv_slice"
+needs   = ["build/slice/1_synth.v", "build/slice/*.odb", "build/slice/final.v", "build/slice/stages/*"]
+release = true
