@@ -228,6 +228,19 @@ foreach window {load idle} {
   if {![regexp {unannotated\s+(\d+)} $annotation -> unannotated]} {
     set unannotated 0
   }
+  # Spare cells (spare_*) leave their outputs open for a later change. Such a
+  # pin has no net and so no activity, and is left out of the count.
+  set open_spare_pins 0
+  with_output_to_variable listing { report_activity_annotation -report_unannotated }
+  foreach line [split $listing "\n"] {
+    if {[regexp {^\s*(\S*spare_\S+)\s*$} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+        incr open_spare_pins
+      }
+    }
+  }
+  set unannotated [expr {$unannotated - $open_spare_pins}]
   set annotated_pins($window) $annotated
   figure "$window pins with activity" "$annotated of [expr {$annotated + $unannotated}]" "all" \
     [expr {$annotated > 0 && $unannotated == 0}]
