@@ -316,9 +316,13 @@ endif
 checks: handoff
 	scripts/layout_checks.sh
 
+# The runs write their figures to runs/signoff.csv, which is committed with
+# the run records.
+SIGNOFF_CORES ?= 8
+
 signoff: checks
-	signoff run signoff/tasu_slice.toml
-	signoff run signoff/tasu_top.toml
+	signoff run signoff/tasu_slice.toml -j $(SIGNOFF_CORES) --record
+	signoff run signoff/tasu_top.toml -j $(SIGNOFF_CORES) --record
 
 # ============================================================================
 # Idle power
