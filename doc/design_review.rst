@@ -111,3 +111,42 @@ S4    The number of tag credits was not agreed with   minor     Fixed. At most 6
                                                                 rate with a dispatch that returns each credit
                                                                 within 8 cycles.
 ====  ==============================================  ========  ==============================================  ========================
+
+3. Findings on the signed-off layouts
+=====================================
+
+A review of the layouts that were first signed off at both levels (commit
+``5cb729d``) found the cases below. The following table gives each with its
+severity, its fix and the test or run that covers it. The runs are recorded
+in ``runs/array_timing_closure.rst``.
+
+====  ==============================================  ========  ==============================================  ========================
+Id    Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ========================
+C1    The arrays were timed at SS and FF by their     serious   Views at SS and FF scaled by the corner         top and slice sign-off
+      typical view with 10% on delays only, while               ratios of two kit cells (1.600 and 0.670),      timing, array paths in
+      kit cells slow down by up to 1.6 times at SS.             checks scaled at SS (section 5). Array clock    the run record, flow
+      On the signed-off top, timed with the scaled              leads of at least 30 ps at FF and 40 to 90 ps   gate on the leads
+      views, the write address of ``u_kd1_7`` missed            at SS, and the slice's array port budgets
+      setup by 21.0 ps.                                         derived from them (section 7, 11.4).
+C2    The floorplan derived the slice's core from     minor     The slice's core and the top's die are frozen   sign-off goals
+      the synthesized cell area, so any later                   settings of the floorplan. The floorplan        (``die_area_um2``),
+      synthesis moved the outline that integration              check reports the starting utilization          ``check_floorplan.tcl``
+      plans with.                                               against them.
+C3    Five mutants survived the bench: two arrays     moderate  Arrays are enabled only for a tile in flight    sign-off mutants at both
+      read in every cycle, a found-flag group set               (interface 10.1), and the found flags and the   levels, bench checks in
+      by other tiles or not cleared by reset, and a             tag FIFO occupancy are defined at the           every run
+      tag FIFO taken as never empty.                            registers (interface 9.5, 9.6). The bench
+                                                                checks all three in every run.
+C4    From a random start, the RTL's assertions       moderate  The checks open only after the first edge at    bench from random starts
+      could fire before the reset reached the                   which the reset has acted. The netlists are     (three seeds and all
+      register that qualified them.                             unchanged.                                      ones), equivalence
+C5    Hold at FF into the return buffer from          minor     Kept met. The return buffer's registers are     top sign-off hold at FF
+      ``shd_rgba`` was 1.9 ps.                                  clocked up to 32 ps after the mean arrival
+                                                                that the port budget counts from, so the path
+                                                                from the port needs about 47 ps, which a port
+                                                                buffer and one hold cell give.
+C6    CI took about 40 minutes against its aim of     minor     The function checks run beside the flow, and    CI run time
+      30.                                                       the sign-off on the layouts beside the
+                                                                project's own checks, at pinned thread counts.
+====  ==============================================  ========  ==============================================  ========================

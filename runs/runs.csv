@@ -35,3 +35,10 @@ top_route_array_margin,top,route,7.9,0,2.6,0,1,3312.2,f95a9eb-dirty
 top_route_marker_eco,top,route,9.0,0,2.6,0,0,3312.2,5cb729d
 slice_signoff_fourth,slice,signoff,16.6,0,7.4,0,0,4647.4,5cb729d-dirty
 top_signoff_sixth,top,signoff,8.8,0,1.9,0,0,3381.1,5cb729d-dirty
+slice_route_array_views,slice,route,9.3,0,7.0,,0,4699.9,b4c6db1
+top_route_array_views,top,route,7.2,0,2.0,,0,3273.6,8a35c8d
+top_signoff_timing_array_views,top,signoff,15.1,0,1.6,,,,6bde559
+slice_route_spares,slice,route,10.7,0,7.1,,0,4821.8,38f8de4
+top_route_spares,top,route,11.7,0,2.1,,0,3084.5,e507678
+slice_signoff_fifth,slice,signoff,15.0,0,7.3,,0,4823.5,fb3fe68-dirty
+top_signoff_seventh,top,signoff,31.4,0,1.7,,0,3154.7,fb3fe68-dirty

@@ -7,18 +7,18 @@ tasu_slice,bench_idle_end_ns,17484.8
 tasu_slice,bench_idle_start_ns,16753.7
 tasu_slice,bench_load_end_ns,14428.2
 tasu_slice,bench_load_start_ns,1156.32
-tasu_slice,cell_area_um2,4647.43
+tasu_slice,cell_area_um2,4823.55
 tasu_slice,core_area_um2,6523.94
 tasu_slice,die_area_um2,6914.8
 tasu_slice,excepted_endpoints,0
 tasu_slice,exceptions,2
-tasu_slice,hold_slack_ns,0.007381
+tasu_slice,hold_slack_ns,0.007277
 tasu_slice,period_ns,0.714
-tasu_slice,power_mw,8.84033
-tasu_slice,setup_slack_ns,0.016559
-tasu_slice,synth_cells,26400
+tasu_slice,power_mw,9.27688
+tasu_slice,setup_slack_ns,0.015019
+tasu_slice,synth_cells,26419
 tasu_slice,timed_endpoints,24780
-tasu_slice,wire_length_um,197095
+tasu_slice,wire_length_um,197208
 tasu_top,bench_blend_lanes,2
 tasu_top,bench_blend_rate_pct,99.07
 tasu_top,bench_cycles,24489
@@ -28,15 +28,15 @@ tasu_top,bench_idle_start_ns,16753.7
 tasu_top,bench_load_end_ns,14428.2
 tasu_top,bench_load_start_ns,1156.32
 tasu_top,blend_rate_of_target_pct,99.07
-tasu_top,cell_area_um2,3381.1
+tasu_top,cell_area_um2,3154.75
 tasu_top,core_area_um2,106608
 tasu_top,die_area_um2,109758
 tasu_top,excepted_endpoints,0
 tasu_top,exceptions,2
-tasu_top,hold_slack_ns,0.00192
+tasu_top,hold_slack_ns,0.001651
 tasu_top,period_ns,0.714
-tasu_top,power_mw,510.871
-tasu_top,setup_slack_ns,0.008776
-tasu_top,synth_cells,11020
+tasu_top,power_mw,512.042
+tasu_top,setup_slack_ns,0.03141
+tasu_top,synth_cells,11078
 tasu_top,timed_endpoints,57092
-tasu_top,wire_length_um,398493
+tasu_top,wire_length_um,364562
