@@ -18,26 +18,23 @@ port logic, the pass controller and 40 SRAM arrays (``fakeregfile_128x64``).
 The function and the port rules are given in the documents *Translucency
 auto-sort unit specification* and *Translucency auto-sort unit interface*.
 
-The figures below come from the layouts of commit ``5cb729d``, and each
-names the run that gave it by the short names of the following table. When
-the layouts are rebuilt for release 1.0, each figure is taken again from the
-run of the same name.
+The figures below come from the layouts of commit ``2e7366f``, built by
+``make signoff`` from a clean checkout, and each names the run that gave it
+by the short names of the following table.
 
 ==============  ==============================================================
 Run             What it is
 ==============  ==============================================================
-slice run 4     fourth whole sign-off run of the slice, ended
-                ``SIGNOFF PASS tasu_slice: 26 passed``
+slice run 5     fifth whole sign-off run of the slice, ended
+                ``SIGNOFF PASS tasu_slice: 27 passed``
                 (``build/signoff/tasu_slice/report.json``)
-top run 6       sixth whole sign-off run of the top, ended
+top run 7       seventh whole sign-off run of the top, ended
                 ``SIGNOFF PASS tasu_top: 29 passed``
                 (``build/signoff/tasu_top/report.json``)
 own checks      ``scripts/layout_checks.sh`` on the same layouts, ended
-                ``30 passed, 0 failed`` (logs in ``build/layout_checks/``)
+                ``41 passed, 0 failed`` (logs in ``build/layout_checks/``)
 flow            the stage reports and logs of the same build
-                (``build/top/reports``, ``build/top/logs``)
-spares build    the first build with spare cells, on inputs later than
-                ``5cb729d``, not signed off (section 12 only)
+                (``build/LEVEL/reports``, ``build/LEVEL/logs``)
 ==============  ==============================================================
 
 2. Outline and origin
@@ -49,8 +46,8 @@ outlines are given in the following table.
 =========  =====================  =====================  =============  =========
 Level      Die (um)               Core (um)              Core margin    Run
 =========  =====================  =====================  =============  =========
-top        523.854 x 209.520      519.534 x 205.200      2.16 um        top run 6
-slice      53.244 x 129.870       51.084 x 127.710       1.08 um        slice run 4
+top        523.854 x 209.520      519.534 x 205.200      2.16 um        top run 7
+slice      53.244 x 129.870       51.084 x 127.710       1.08 um        slice run 5
 =========  =====================  =====================  =============  =========
 
 The slices stand 58.176 um apart, each origin on a multiple of 0.192 um, and
@@ -128,11 +125,11 @@ M7      signal wires (top limit of the top's signal routing) and     no
 M8      supply straps over the whole core, 1.6 um wide in pairs at   no
         a 5.6 um pitch
 M9      supply straps as M8, the unit's supply pins                  no
-Pad     none (wire length 0 um in top run 6)                         bump pads
+Pad     none (wire length 0 um in top run 7)                         bump pads
 ======  ===========================================================  =========
 
-The slices route signals on M2 to M6 and the top on M2 to M7 (top run 6:
-``0 nets above M7``, slice run 4: ``0 nets above M6``). The bump pads and
+The slices route signals on M2 to M6 and the top on M2 to M7 (top run 7:
+``0 nets above M7``, slice run 5: ``0 nets above M6``). The bump pads and
 their join to the M9 straps are the chip's, and are not drawn in the unit.
 
 5. Power
@@ -177,17 +174,17 @@ The limit is 3% of the supply on each rail, shared as 2.0% for the top's
 grid (bumps to slice and array pins) and 1.0% for the slice's grid. The
 drop analysis is static, with the supplies ideal at the feed points (top)
 or at the M6 pins (slice), each array drawing 10.7 mW and each slice the
-8.84 mW of its own power run. The measured drops and what they leave of 3%
+9.28 mW of its own power run. The measured drops and what they leave of 3%
 are given in the following table, in percent of 0.70 V.
 
 =====================  ===========================  ===========================
 Figure                 ``VDD``                      ``VSS``
 =====================  ===========================  ===========================
-top (top run 6)        1.463% (10.2 mV), at         1.355% (9.49 mV), at
+top (top run 7)        1.464% (10.2 mV), at         1.359% (9.52 mV), at
                        ``u_kd1_0``                  ``u_col1_3``
-slice (slice run 4)    0.376% (2.63 mV)             0.425% (2.98 mV)
-unit, top and slice    1.839%                       1.780%
-left for the chip      1.161% (8.1 mV)              1.220% (8.5 mV)
+slice (slice run 5)    0.376% (2.63 mV)             0.428% (2.99 mV)
+unit, top and slice    1.840%                       1.787%
+left for the chip      1.160% (8.1 mV)              1.213% (8.5 mV)
 =====================  ===========================  ===========================
 
 The chip's grid, bumps and package must stay within what is left, measured to
@@ -198,9 +195,9 @@ the bump sites of section 5.2.
 
 The sign-off's power corner is its default, TT, so the figures at TT and at
 the sign-off's power corner are the same. Power at SS and FF was not
-measured. Two runs give the power. Top run 6 takes the whole workload
+measured. Two runs give the power. Top run 7 takes the whole workload
 (17,485 ns, with its load and idle windows) with every cell, each slice at
-its own run's 8.84 mW and each array at the kit view's power plus the 3 mW
+its own run's 9.28 mW and each array at the kit view's power plus the 3 mW
 estimate of the limits. The idle power check of the own checks
 (``scripts/idle_power.tcl``) takes the final netlists over the load window of
 the sustained workload (18,588 cycles), which stands for full load, and over
@@ -213,20 +210,20 @@ one unit and ten units (ten times one unit, not a run of ten).
 Figure at TT                                     One unit      Ten units     Run
                                                  (mW)          (mW)
 ===============================================  ============  ============  ==========
-whole workload, cells and arrays                 510.9         5,109         top run 6
-  of which arrays (40 x 10.68)                   427.2         4,272         top run 6
-  of which slices (8 x 8.84)                     70.7          707           top run 6
-full load, standard cells                        87.68         876.8         own checks
+whole workload, cells and arrays                 512.0         5,120         top run 7
+  of which arrays (40 x 10.68)                   427.2         4,272         top run 7
+  of which slices (8 x 9.28)                     74.2          742           top run 7
+full load, standard cells                        89.92         899.2         own checks
 full load, arrays (kit view)                     306.72        3,067.2       own checks
-idle, standard cells                             8.17          81.7          own checks
+idle, standard cells                             9.24          92.4          own checks
 idle, arrays (kit view)                          306.56        3,065.6       own checks
 ===============================================  ============  ============  ==========
 
-Idle standard-cell power is 9.3% of that at full load, against the limit of
+Idle standard-cell power is 10.3% of that at full load, against the limit of
 15%, which leaves the arrays out. The arrays' clocks run ungated, and the
 kit's view gives them almost the same power idle as at full load. The array
 figures are only what that view states, with the 3 mW estimate added in top
-run 6, so they are estimates.
+run 7, so they are estimates.
 
 7. Clock
 ========
@@ -241,11 +238,11 @@ table.
 ================================================  ==========  ==========  ==========  =========
 Figure                                            SS          TT          FF          Run
 ================================================  ==========  ==========  ==========  =========
-insertion delay of the unit                       455.5 ps    334.9 ps    266.1 ps    top run 6
-port registers, furthest from the mean            5.8 ps      9.6 ps      11.1 ps     top run 6
+insertion delay of the unit                       412.3 ps    303.6 ps    241.9 ps    top run 7
+port registers, furthest from the mean            7.3 ps      8.4 ps      10.6 ps     top run 7
   (limit 35.7 ps)
-insertion delay of a slice, from its ``clk`` pin  254.8 ps    186.3 ps    147.3 ps    slice run 4
-clock slew, worst (limit 60 ps)                               26.3 ps                 top run 6
+insertion delay of a slice, from its ``clk`` pin  234.5 ps    172.1 ps    137.2 ps    slice run 5
+clock slew, worst (limit 60 ps)                               33.9 ps                 top run 7
 ================================================  ==========  ==========  ==========  =========
 
 The port budgets of section 8 count from the mean clock arrival at the
@@ -282,16 +279,16 @@ Ports                                Dir    Outside (ps)    Inside (ps)     Mode
 every port                           both   3,000           6,979           ``shift``
 ===================================  =====  ==============  ==============  ==================
 
-The margins at the ports in top run 6 are given in the following table. Hold
+The margins at the ports in top run 7 are given in the following table. Hold
 at FF on the shaded-return input is the thinnest.
 
 =====================  ==========  =====================================================
 Check                  Slack       Path
 =====================  ==========  =====================================================
-input hold at FF       +1.9 ps     ``shd_rgba[0]`` to the return buffer's arrival
+input hold at FF       +1.7 ps     ``shd_rgba[2]`` to the return buffer's arrival
                                    register
-output setup at SS     +109.9 ps   return buffer register to ``scan_out[80]`` (``func``)
-output hold at FF      +51.7 ps    ``u_tag_output.tag_id[6]`` to ``tag_id[6]``
+output setup at SS     +57.6 ps    ``u_slice0`` to ``scan_out[2]`` (``func``)
+output hold at FF      +48.1 ps    ``u_east.drn_rgba[112]`` to ``drn_rgba[112]``
 =====================  ==========  =====================================================
 
 9. Reset
@@ -326,7 +323,7 @@ Every register is a scan register of the kit, and the chains are stitched by
 location inside each slice and inside the top, so no chain crosses a slice
 edge. ``scan_en`` at 1 selects shift, and is also the test enable of every
 clock gate. The chains shift on ``clk``, constrained at 10 ns, and are
-neither compressed nor wrapped. The chains of the layouts of ``5cb729d`` are
+neither compressed nor wrapped. The chains of the layouts of ``2e7366f`` are
 given in the following table, from the own checks' scan flush, which passed
 on both final netlists.
 
@@ -354,31 +351,32 @@ for each slice, named ``u_kd0_<n>``, ``u_kd1_<n>``, ``u_kt_<n>``,
 view only, and no layout. Its timing and power are what that view states, so
 every figure that rests on an array is an estimate.
 
-In the runs of section 1 the typical view served every corner, with 10% more
-delay taken in the constraints. The views at SS and FF are being changed to
-views scaled from the typical one by ratios of kit cells between corners
-(the *Translucency auto-sort unit specification*, section 5). The figures
-that rest on the old views are to be renewed with the next runs, among them
-the worst setup slack of the top at SS, +8.8 ps on the write address of
-``u_kd1_7`` (top run 6), and the leads of section 11.2.
+The views at SS and FF are scaled from the typical view by the ratio
+between corners of two kit cells (the *Translucency auto-sort unit
+specification*, section 5): delays, transitions, setup and hold times by
+1.600 at SS, and delays and transitions by 0.670 at FF with the typical
+setup and hold times, and the constraints derate the arrays' delays by a
+further 10%. ``make handoff`` writes them to ``build/arrays/``. In top run 7
+the worst array paths are the write mask of ``u_kd0_7`` at +80.6 ps of setup
+at SS, the read data of ``u_col0_6`` at +95.3 ps, and hold into ``u_col0_0``
+at +20.9 ps at FF.
 
 11.2 Clock lead
 ---------------
 
 Each group of arrays (north and south of a slice) is clocked on a branch of
 its own, ahead of the registers of its slice, which covers the arrays' hold
-time. The bounds of the lead follow from the array views and are given in the
-*Translucency auto-sort unit specification*, section 7. The leads of the
-layouts of ``5cb729d`` are given in the following table, from the flow's
-clock report of the last stage. They were built to the earlier aims of 110 ps
-at SS and 60 ps at FF and are to be renewed.
+time. The lead must be at least 30 ps at FF and 40 to 90 ps at SS (the
+*Translucency auto-sort unit specification*, section 7). The leads of the
+release layouts are given in the following table, from the flow's clock
+report of the last stage.
 
-=======  =============  ==============================  ======
-Corner   Least lead     Branch                          Run
-=======  =============  ==============================  ======
-SS       114.1 ps       ``u_slice2`` south              flow
-FF       64.4 ps        ``u_slice2`` south              flow
-=======  =============  ==============================  ======
+=======  =============  ============  ==============================  ======
+Corner   Least lead     Most lead     Least at                        Run
+=======  =============  ============  ==============================  ======
+SS       63.9 ps        71.7 ps       ``u_slice0`` south              flow
+FF       34.8 ps        40.0 ps       ``u_slice0`` south              flow
+=======  =============  ============  ==============================  ======
 
 12. Spare cells
 ===============
@@ -386,20 +384,19 @@ FF       64.4 ps        ``u_slice2`` south              flow
 Spare cells stand in clusters on a grid over the standard-cell area of each
 level. Each cluster holds 13 cells: two each of ``INVx2``, ``BUFx2``,
 ``NAND2x1`` and ``NOR2x1``, and one each of ``AOI21x1``, ``OAI21x1``,
-``AOI22x1``, ``OAI22x1`` and ``TIELOx1``, all RVT. They are not in the
-layouts of ``5cb729d``. The figures below come from the place stage's report
-``build/LEVEL/reports/5_place.spares.rpt`` of the first build with spare
-cells (spares build), which has not been signed off yet, and are to be taken
-again from the same report of the release layouts. The counts are given in
-the following table.
+``AOI22x1``, ``OAI22x1`` and ``TIELOx1``, all RVT, with every input tied low
+and every output open. Their instance names start with ``spare_``. The
+figures below come from the place stage's report
+``build/LEVEL/reports/5_place.spares.rpt``, whose share counts the cell area
+of the placement stage. The counts are given in the following table.
 
 =======  ===========  ========  =====  ==========  =============  ============
 Level    Grid         Clusters  Cells  Area (um2)  Share of cell  Run
                                                    area
 =======  ===========  ========  =====  ==========  =============  ============
-slice    12.70 um,    40        520    47.24       1.15%          spares build
+slice    12.70 um,    40        520    47.24       1.15%          flow
          4 x 10
-top      28.00 um,    30        390    35.43       1.33%          spares build
+top      28.00 um,    30        390    35.43       1.33%          flow
          18 x 7
 =======  ===========  ========  =====  ==========  =============  ============
 
@@ -431,9 +428,9 @@ The chip's own checks must cover them.
 Item                         What was and was not done
 ===========================  =================================================================
 DRC                          The sign-off's deck ran on sampled windows of 10 um: 223 of the
-                             top's 1,113 windows (top run 6) and 36 of the slice's 78 (slice
-                             run 4). Markers in rules that stock blocks break too (16 rules
-                             and 507,632 markers in the top, 12 rules and 17,242 markers in
+                             top's 1,113 windows (top run 7) and 36 of the slice's 78 (slice
+                             run 5). Markers in rules that stock blocks break too (16 rules
+                             and 498,596 markers in the top, 13 rules and 17,658 markers in
                              the slice) were not judged.
 LVS                          ASAP7 has no LVS deck. The GDS's metal and vias were traced to
                              the cells' pins, and no device was extracted. In the top's run

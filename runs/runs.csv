@@ -42,3 +42,5 @@ slice_route_spares,slice,route,10.7,0,7.1,,0,4821.8,38f8de4
 top_route_spares,top,route,11.7,0,2.1,,0,3084.5,e507678
 slice_signoff_fifth,slice,signoff,15.0,0,7.3,,0,4823.5,fb3fe68-dirty
 top_signoff_seventh,top,signoff,31.4,0,1.7,,0,3154.7,fb3fe68-dirty
+slice_signoff_clean_checkout,slice,signoff,15.0,0,7.3,,0,4823.5,2e7366f
+top_signoff_clean_checkout,top,signoff,31.4,0,1.7,,0,3154.7,2e7366f
