@@ -133,11 +133,12 @@ C2    The floorplan derived the slice's core from     minor     The slice's core
       the synthesized cell area, so any later                   settings of the floorplan. The floorplan        (``die_area_um2``),
       synthesis moved the outline that integration              check reports the starting utilization          ``check_floorplan.tcl``
       plans with.                                               against them.
-C3    Five mutants survived the bench: two arrays     moderate  Arrays are enabled only for a tile in flight    sign-off mutants at both
-      read in every cycle, a found-flag group set               (interface 10.1), and the found flags and the   levels, bench checks in
-      by other tiles or not cleared by reset, and a             tag FIFO occupancy are defined at the           every run
-      tag FIFO taken as never empty.                            registers (interface 9.5, 9.6). The bench
-                                                                checks all three in every run.
+C3    Five mutants survived the bench: two arrays     moderate  Arrays are enabled only for a tile in flight    bench checks in every
+      read in every cycle, a found-flag group set               (interface 10.1), and the found flags and the   run of ``make test``,
+      by other tiles or not cleared by reset, and a             tag FIFO occupancy are defined at the           which catch all five;
+      tag FIFO taken as never empty.                            registers (interface 9.5, 9.6). The bench       the sign-off's draw
+                                                                checks all three in every run.                  still counts them as
+                                                                                                                survivors (open)
 C4    From a random start, the RTL's assertions       moderate  The checks open only after the first edge at    bench from random starts
       could fire before the reset reached the                   which the reset has acted. The netlists are     (three seeds and all
       register that qualified them.                             unchanged.                                      ones), equivalence
@@ -146,7 +147,9 @@ C5    Hold at FF into the return buffer from          minor     Kept met. The re
                                                                 that the port budget counts from, so the path
                                                                 from the port needs about 47 ps, which a port
                                                                 buffer and one hold cell give.
-C6    CI took about 40 minutes against its aim of     minor     The function checks run beside the flow, and    CI run time
-      30.                                                       the sign-off on the layouts beside the
-                                                                project's own checks, at pinned thread counts.
+C6    CI took about 40 minutes against its aim of     minor     The function checks run beside the flow, and    CI run time:
+      30.                                                       the sign-off on the layouts beside the          23.6 minutes on a
+                                                                project's own checks, at pinned thread counts.  clean checkout of
+                                                                The own checks run as four jobs side by side    ``2c52ee9``
+                                                                (11.6 minutes, 27 one by one).
 ====  ==============================================  ========  ==============================================  ========================

@@ -58,7 +58,9 @@ slice's core (51.084 x 127.710 um in a die of 53.244 x 129.87 um) and the top's 
 are frozen settings of the floorplan. Both levels end `SIGNOFF PASS` (slice 27 checks, top 29) in one
 `make signoff` from a clean checkout of commit `2e7366f`, and the project's own checks end
 `41 passed, 0 failed`; the whole `make signoff` took 64 minutes on 8 cores, and the figures that it recorded equal
-those committed in [runs/signoff.csv](runs/signoff.csv). [signoff/pending](signoff/pending) is empty. The run records are
+those committed in [runs/signoff.csv](runs/signoff.csv). [signoff/pending](signoff/pending) is empty.
+CI (`.ci/run`) passed in 23.6 minutes on a clean checkout of commit `2c52ee9`, within the aim of 30, with the
+project's own checks run as four jobs side by side (11.6 minutes, against 27 one by one). The run records are
 [runs/array_timing_closure.rst](runs/array_timing_closure.rst) and those before it.
 
 Open points and known weaknesses:
@@ -77,10 +79,6 @@ Open points and known weaknesses:
   deck: the sign-off traced the GDS's metal and vias to the cells' pins.
 - The slice's timing views are pessimistic against the slice's own layout by up to 16 ps on some array
   ports (`scripts/check_views_lib.tcl slice SS`); only the top's views are checked in `make checks`.
-- CI (`.ci/run`) on a clean checkout of commit `2e7366f` took 37.5 minutes, against the aim of 30, the
-  project's own checks (27 minutes one by one) being the longest step. They now run as four jobs side by side,
-  and ended `41 passed, 0 failed` in 11.6 minutes beside a sign-off run; a whole CI run with them has not been
-  timed yet.
 - The routed timing repair of the ECO stage has not had a miss to repair at either level.
 - The flat timing check's list of nets without parasitics passed over a net whose driver has an escaped name,
   found while planting a fault; `scripts/bump_sources.py --update` refuses to write while `[power]` is not the
