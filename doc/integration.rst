@@ -20,7 +20,10 @@ auto-sort unit specification* and *Translucency auto-sort unit interface*.
 
 The figures below come from the layouts of commit ``2e7366f``, built by
 ``make signoff`` from a clean checkout, and each names the run that gave it
-by the short names of the following table.
+by the short names of the following table. Release 1.0 is commit
+``2c52ee9``, whose flow and sign-off inputs are those of ``2e7366f``; its
+``make signoff`` from a clean checkout and its release runs gave the same
+figures.
 
 ==============  ==============================================================
 Run             What it is

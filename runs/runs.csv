@@ -44,3 +44,7 @@ slice_signoff_fifth,slice,signoff,15.0,0,7.3,,0,4823.5,fb3fe68-dirty
 top_signoff_seventh,top,signoff,31.4,0,1.7,,0,3154.7,fb3fe68-dirty
 slice_signoff_clean_checkout,slice,signoff,15.0,0,7.3,,0,4823.5,2e7366f
 top_signoff_clean_checkout,top,signoff,31.4,0,1.7,,0,3154.7,2e7366f
+slice_signoff_clean_checkout,slice,signoff,15.0,0,7.3,,0,4823.5,2c52ee9
+top_signoff_clean_checkout,top,signoff,31.4,0,1.7,,0,3154.7,2c52ee9
+slice_signoff_release_1_0,slice,signoff,15.0,0,7.3,,0,4823.5,2c52ee9
+top_signoff_release_1_0,top,signoff,31.4,0,1.7,,0,3154.7,2c52ee9

@@ -8,15 +8,22 @@ level (`tasu_top`) that holds the port logic, the pass controller and 40 SRAM ma
 
 ![Routed top level](runs/images/top_routed.png)
 
+Version 1.0 is released from commit `2c52ee9`: one `make signoff` from a clean checkout of that commit ended
+`SIGNOFF PASS` at both levels with the project's own checks passing, and `signoff run --release` then ended
+`SIGNOFF PASS` at the slice and at the top ([runs/release_1_0.rst](runs/release_1_0.rst)). Chip integration
+takes the views that `make handoff` writes to `build/handoff/`, described in
+[doc/integration.rst](doc/integration.rst).
+
 The specification is [doc/specification.rst](doc/specification.rst), the ports and their rules are in
 [doc/interface.rst](doc/interface.rst), what chip integration needs is in
 [doc/integration.rst](doc/integration.rst), and the reviews are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-The table gives each target of the specification against the result of the runs on commit `2e7366f`
+The table gives each target of the specification against the result of the release runs on commit `2c52ee9`
 (`make signoff` from a clean checkout, which rebuilds both levels, runs the project's own checks and then the
-sign-off at each level with `--record`). Run records are in [runs/](runs/), the figures of the sign-off in
+sign-off at each level with `--record`, and then `signoff run --release` at each level). The same figures came
+from the same run on commit `2e7366f`, whose flow and sign-off inputs are those of `2c52ee9`. Run records are in [runs/](runs/), the figures of the sign-off in
 [runs/signoff.csv](runs/signoff.csv) and one table of all runs in [runs/runs.csv](runs/runs.csv).
 
 | Target | Limit | Measured | Run |
@@ -56,12 +63,15 @@ sign-off at each level with `--record`). Run records are in [runs/](runs/), the 
 The RTL is frozen at commit `cdb920f`, apart from the simulation-only qualifier of its assertions. The
 slice's core (51.084 x 127.710 um in a die of 53.244 x 129.87 um) and the top's die (523.854 x 209.52 um)
 are frozen settings of the floorplan. Both levels end `SIGNOFF PASS` (slice 27 checks, top 29) in one
-`make signoff` from a clean checkout of commit `2e7366f`, and the project's own checks end
-`41 passed, 0 failed`; the whole `make signoff` took 64 minutes on 8 cores, and the figures that it recorded equal
-those committed in [runs/signoff.csv](runs/signoff.csv). [signoff/pending](signoff/pending) is empty.
+`make signoff` from a clean checkout of commit `2c52ee9` (54 minutes on 8 cores), and the project's own checks end
+`41 passed, 0 failed`; the figures that it recorded equal those committed in [runs/signoff.csv](runs/signoff.csv).
+`signoff run --release` on the same build then ended `SIGNOFF PASS` at the slice (29 checks, with 8 planted
+faults of the own checks caught) and at the top (31 checks, with 14 caught). The same `make signoff` on commit `2e7366f` had
+ended alike. [signoff/pending](signoff/pending) is empty.
 CI (`.ci/run`) passed in 23.6 minutes on a clean checkout of commit `2c52ee9`, within the aim of 30, with the
-project's own checks run as four jobs side by side (11.6 minutes, against 27 one by one). The run records are
-[runs/array_timing_closure.rst](runs/array_timing_closure.rst) and those before it.
+project's own checks run as four jobs side by side (12 minutes, against 27 one by one). The run records are
+[runs/release_1_0.rst](runs/release_1_0.rst), [runs/array_timing_closure.rst](runs/array_timing_closure.rst)
+and those before it.
 
 Open points and known weaknesses:
 
