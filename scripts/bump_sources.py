@@ -3,7 +3,7 @@
 # bump_sources.py : the top's feed points in its sign-off configuration
 # ============================================================================
 # Usage: scripts/bump_sources.py [--update] [CONFIG [BUMPS]]
-#   CONFIG  signoff/tasu_top.toml by default
+#   CONFIG  signoff/tasu_top.common.toml by default
 #   BUMPS   build/top/reports/4_pdn.bumps.toml by default, as the top's power
 #           grid stage writes it from the bump array and the M9 straps
 #
@@ -76,7 +76,7 @@ def main():
     arguments = [argument for argument in arguments if argument != "--update"]
     if len(arguments) > 2 or any(argument.startswith("-") for argument in arguments):
         cannot("usage: bump_sources.py [--update] [CONFIG [BUMPS]]")
-    config = Path(arguments[0] if arguments else "signoff/tasu_top.toml")
+    config = Path(arguments[0] if arguments else "signoff/tasu_top.common.toml")
     bumps = Path(arguments[1] if len(arguments) > 1 else "build/top/reports/4_pdn.bumps.toml")
 
     wanted = sources(read(bumps), bumps)
