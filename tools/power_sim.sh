@@ -5,6 +5,8 @@
 # Usage: tools/power_sim.sh [--keep-netlists]
 #   --keep-netlists  runs the copies already in build/power/netlists instead
 #                    of copying build/LEVEL/final.{v,spef} again
+#   TOP_DIR=DIR      copies the top from DIR instead of build/top
+#   POWER_DIR=DIR    works in DIR instead of build/power
 
 set -euo pipefail
 
@@ -20,7 +22,7 @@ esac
 
 threads=${THREADS:-4}
 period_ns=0.714
-out=build/power
+out=${POWER_DIR:-build/power}
 sim=$out/sim
 activity=$out/activity
 netlists=$out/netlists
@@ -40,13 +42,14 @@ fail() {
 # ----------------------------------------------------------------------------
 # The flow may run again while this script runs, so the final files are
 # copied first and everything below reads the copies.
+declare -A level_dir=([top]=${TOP_DIR:-build/top} [slice]=build/slice)
 if [ "$keep" = 0 ]; then
   for level in top slice; do
     for file in final.v final.spef; do
-      [ -f "build/$level/$file" ] || fail "build/$level/$file not found"
+      [ -f "${level_dir[$level]}/$file" ] || fail "${level_dir[$level]}/$file not found"
     done
     mkdir -p "$netlists/$level"
-    cp -p "build/$level/final.v" "build/$level/final.spef" "$netlists/$level/"
+    cp -p "${level_dir[$level]}/final.v" "${level_dir[$level]}/final.spef" "$netlists/$level/"
   done
 fi
 for file in top/final.v top/final.spef slice/final.v slice/final.spef; do

@@ -1,38 +1,60 @@
 #!/usr/bin/env bash
 # ============================================================================
-# reset_xcheck.sh : four-state reset check of the top RTL in Poppy
+# reset_xcheck.sh : four-state reset check of the top in Poppy
 # ============================================================================
-# Usage: tools/reset_xcheck.sh [--broken]
-#   --broken  runs a copy of the RTL in which close_turn of the tag output
-#             has lost its reset, and passes only if the bench fails on it
+# Usage: tools/reset_xcheck.sh [--broken | --netlist DIR]
+#   --broken       runs a copy of the RTL in which close_turn of the tag
+#                  output has lost its reset, and passes only if the bench
+#                  fails on it
+#   --netlist DIR  runs DIR/final.v with build/slice/final.v and the kit's
+#                  cell models instead of the RTL
+#   SOURCE_ROOT=DIR       takes rtl/ and models/ from DIR
+#   PASS_LIMIT_RESET=N    limit in passes that reset must set (the package's)
+#   RESET_XCHECK_OUT=DIR  writes the run into DIR instead of build/verif/...
 
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
+source tools/cell_models.sh
 
+usage="usage: $0 [--broken | --netlist DIR]"
 broken=0
+netlist_dir=""
 case "${1:-}" in
-  --broken) broken=1 ;;
+  --broken) [ $# = 1 ] || { echo "$usage" >&2; exit 2; }; broken=1 ;;
+  --netlist) [ $# = 2 ] || { echo "$usage" >&2; exit 2; }; netlist_dir=$2 ;;
   "") ;;
-  *) echo "usage: $0 [--broken]" >&2; exit 2 ;;
+  *) echo "$usage" >&2; exit 2 ;;
 esac
 
 threads=${THREADS:-4}
-out=build/verif/reset_xcheck
+source_root=${SOURCE_ROOT:-.}
+out=${RESET_XCHECK_OUT:-build/verif/reset_xcheck}
 mkdir -p "$out"
+
+title=reset_xcheck
+[ -n "$netlist_dir" ] && title=reset_xcheck_netlist
+start=$(date +%s.%N)
+
+fail() {
+  printf 'FAIL %s %6.1f s  %s\n' "$title" "$(echo "$(date +%s.%N) - $start" | bc)" "$1"
+  exit 1
+}
 
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
 # The package goes first. Poppy starts every register and memory at X.
-rtl="rtl/tasu_pkg.sv $(ls rtl/*.sv | grep -v '/tasu_pkg.sv$' | tr '\n' ' ')"
+[ -f "$source_root/rtl/tasu_pkg.sv" ] || fail "$source_root/rtl/tasu_pkg.sv not found"
+rtl="$source_root/rtl/tasu_pkg.sv $(ls "$source_root"/rtl/*.sv | grep -v '/tasu_pkg.sv$' | tr '\n' ' ')"
+design="$rtl $(ls "$source_root"/models/*.sv | tr '\n' ' ')"
 name=good
 
 if [ "$broken" = 1 ]; then
   name=broken
   mkdir -p "$out/broken"
   copy=$out/broken/tasu_tag_output.sv
-  python3 - rtl/tasu_tag_output.sv "$copy" <<'EOF'
+  python3 - "$source_root/rtl/tasu_tag_output.sv" "$copy" <<'EOF'
 import re
 import sys
 
@@ -43,16 +65,54 @@ if count != 1:
     sys.exit("the reset of close_turn was not found in " + sys.argv[1])
 open(sys.argv[2], "w").write(changed)
 EOF
-  rtl=$(echo "$rtl" | sed "s#rtl/tasu_tag_output.sv#$copy#")
+  design=$(echo "$design" | sed "s#$source_root/rtl/tasu_tag_output.sv#$copy#")
 fi
+
+# ----------------------------------------------------------------------------
+# Netlists
+# ----------------------------------------------------------------------------
+# The slices run as their netlist too, so the whole reset tree is at gate
+# level. The bench reads the pass limit from the outputs of its four flops,
+# which the netlist names on its own.
+options=""
+if [ -n "$netlist_dir" ]; then
+  name=netlist
+  for file in "$netlist_dir/final.v" build/slice/final.v; do
+    [ -f "$file" ] || fail "$file not found"
+  done
+  models=$(cell_models "$out/cells") || fail "kit cell models not found"
+  design="$models models/fakeregfile_128x64.sv $source_root/rtl/tasu_pkg.sv $netlist_dir/final.v build/slice/final.v"
+  probe=$(python3 - "$netlist_dir/final.v" <<'EOF'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+top = text[text.index("module tasu_top"):]
+top = top[:top.index("endmodule")]
+bits = {}
+for flop in re.finditer(r"\\u_frag_input\.pass_limit\[(\d)\]\S* +\(([^;]*)\);", top):
+    pins = dict(re.findall(r"\.(\w+)\(\s*([^()\s]+)\s*\)", flop.group(2)))
+    if "QN" in pins:
+        bits[int(flop.group(1))] = "~dut." + pins["QN"]
+    elif "Q" in pins:
+        bits[int(flop.group(1))] = "dut." + pins["Q"]
+if sorted(bits) != [0, 1, 2, 3] or not all(re.fullmatch(r"~?dut\.\w+", bit) for bit in bits.values()):
+    sys.exit(f"the four pass limit flops with plainly named outputs were not found: {bits}")
+print("{" + ",".join(bits[bit] for bit in (3, 2, 1, 0)) + "}")
+EOF
+  ) || fail "no pass limit flops in $netlist_dir/final.v"
+  echo "INFO pass limit register read as $probe"
+  options="-nospecify -D PASS_LIMIT_PROBE=$probe"
+fi
+
+[ -n "${PASS_LIMIT_RESET:-}" ] && options="$options +pass_limit_reset=$PASS_LIMIT_RESET"
 
 # ----------------------------------------------------------------------------
 # Run
 # ----------------------------------------------------------------------------
 log=$out/$name.log
-start=$(date +%s.%N)
 status=0
-poppy sim $rtl models/*.sv tests/reset_xcheck_tb.sv --top reset_xcheck_tb --seed 1 \
+poppy sim $options $design tests/reset_xcheck_tb.sv --top reset_xcheck_tb --seed 1 \
   --threads "$threads" --cache "$out/cache" > "$log" 2>&1 || status=$?
 seconds=$(echo "$(date +%s.%N) - $start" | bc)
 
@@ -64,11 +124,11 @@ fi
 if [ "$broken" = 0 ]; then
   grep -h "^INFO" "$log" || true
   if [ "$passed" = 1 ]; then
-    printf 'PASS reset_xcheck %6.1f s  %s\n' "$seconds" "$log"
+    printf 'PASS %s %6.1f s  %s\n' "$title" "$seconds" "$log"
     exit 0
   fi
   grep -h "BENCH FAIL" "$log" || tail -n 5 "$log"
-  printf 'FAIL reset_xcheck %6.1f s  %s\n' "$seconds" "$log"
+  printf 'FAIL %s %6.1f s  %s\n' "$title" "$seconds" "$log"
   exit 1
 fi
 

@@ -5,6 +5,8 @@
 # Usage: tools/scan_flush.sh slice|top [--broken]
 #   --broken  flushes a copy of the netlist in which one SI pin skips a flop,
 #             and passes only if the bench fails on it
+#   TOP_DIR=DIR         takes the top from DIR instead of build/top
+#   SCAN_FLUSH_OUT=DIR  writes the run into DIR instead of build/verif/...
 
 set -euo pipefail
 
@@ -26,7 +28,8 @@ esac
 threads=${THREADS:-4}
 name=scan_flush_$level
 [ "$broken" = 1 ] && name=${name}_broken
-out=build/verif/scan_flush/$level
+top_dir=${TOP_DIR:-build/top}
+out=${SCAN_FLUSH_OUT:-build/verif/scan_flush/$level}
 mkdir -p "$out"
 start=$(date +%s.%N)
 
@@ -54,21 +57,23 @@ done
 
 netlist_of() {
   local of=$1
-  if [ -f "build/$of/final.v" ]; then
-    echo "build/$of/final.v"
+  local dir=$2
+  local work=$3
+  if [ -f "$dir/final.v" ]; then
+    echo "$dir/final.v"
     return 0
   fi
   local stage
   for stage in 10_droute 9_groute 8_cts 7_detail 6_repair 5_place; do
-    if [ -f "build/$of/$stage.def" ]; then
-      local written=build/verif/scan_flush/$of/$stage.v
-      mkdir -p "build/verif/scan_flush/$of"
-      if [ ! -f "$written" ] || [ "build/$of/$stage.def" -nt "$written" ]; then
+    if [ -f "$dir/$stage.def" ]; then
+      local written=$work/$stage.v
+      mkdir -p "$work"
+      if [ ! -f "$written" ] || [ "$dir/$stage.def" -nt "$written" ]; then
         local extra=""
         [ "$of" = top ] && extra=build/slice/views/tasu_slice.lef
-        NETLIST_LEFS="$lefs $extra" NETLIST_DEF="build/$of/$stage.def" NETLIST_OUT="$written" \
+        NETLIST_LEFS="$lefs $extra" NETLIST_DEF="$dir/$stage.def" NETLIST_OUT="$written" \
           openroad -no_splash -threads "$threads" -exit scripts/scan_netlist.tcl \
-          > "build/verif/scan_flush/$of/$stage.netlist.log" 2>&1 || return 1
+          > "$work/$stage.netlist.log" 2>&1 || return 1
       fi
       echo "$written"
       return 0
@@ -77,10 +82,13 @@ netlist_of() {
   return 1
 }
 
-netlist=$(netlist_of "$level") || fail "no netlist of the $level with stitched chains (build/$level/final.v or a DEF from 5_place on)"
+level_dir=build/$level
+[ "$level" = top ] && level_dir=$top_dir
+netlist=$(netlist_of "$level" "$level_dir" "$out") \
+  || fail "no netlist of the $level with stitched chains ($level_dir/final.v or a DEF from 5_place on)"
 netlists=$netlist
 if [ "$level" = top ]; then
-  slice_netlist=$(netlist_of slice) || fail "no netlist of the slice"
+  slice_netlist=$(netlist_of slice build/slice build/verif/scan_flush/slice) || fail "no netlist of the slice"
   netlists="$netlist $slice_netlist"
   models="$models models/fakeregfile_128x64.sv"
 fi

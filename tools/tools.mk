@@ -29,6 +29,7 @@ export ELECTRICAL_REPAIR_TCL := tools/hooks/electrical_repair.tcl
 export LATE_SETUP_REPAIR_TCL := tools/hooks/late_setup_repair.tcl
 export CLOCK_TREE_TCL        := tools/hooks/clock_tree.tcl
 export ROUTED_REPAIR_TCL     := tools/hooks/routed_repair.tcl
+VIEW_TIMING_TCL              := tools/hooks/view_timing.tcl
 
 # ----------------------------------------------------------------------------
 # Equivalence
