@@ -26,7 +26,8 @@ check vectors bash -c "python3 tests/gen_cases.py --out $out/cases && diff -r -q
 # ----------------------------------------------------------------------------
 # Bench on the RTL, every run
 # ----------------------------------------------------------------------------
-for run in workload backtoback equal twoprim passlimit shorttiles starve reset empty credits blend random; do
+runs="workload backtoback equal twoprim passlimit shorttiles starve reset empty credits blend random"
+for run in $runs; do
   check "bench_$run" tools/sim_rtl.sh "$run"
 done
 
@@ -35,5 +36,36 @@ done
 # ----------------------------------------------------------------------------
 check reset_xcheck tools/reset_xcheck.sh
 check reset_xcheck_broken tools/reset_xcheck.sh --broken
+
+# ----------------------------------------------------------------------------
+# eco1: patched copies, model and bench on the patched RTL
+# ----------------------------------------------------------------------------
+# The two copies are built side by side, each on one thread.
+ECO_SOURCE_DIR=$out/eco1/src scripts/eco_source.sh eco1 > "$out/eco1_source.log" 2>&1 &
+source_pid=$!
+ECO_SOURCE_DIR=$out/eco1/bench_only scripts/eco_source.sh eco1 --bench-only > "$out/eco1_source_bench_only.log" 2>&1 &
+bench_only_pid=$!
+wait "$source_pid"
+report eco1_source $? ""
+wait "$bench_only_pid"
+report eco1_source_bench_only $? ""
+
+check eco1_model python3 $out/eco1/src/model/tasu_model.py --self-test --pass-limit-reset 16
+for run in $runs resetlimit; do
+  check "eco1_bench_$run" env SOURCE_ROOT=$out/eco1/src tools/sim_rtl.sh "$run"
+done
+
+# The new run must fail on the released RTL, where the limit after reset
+# stops tile 0 at pass 8.
+name=eco1_released_resetlimit
+env SOURCE_ROOT=$out/eco1/bench_only tools/sim_rtl.sh resetlimit > "$out/$name.log" 2>&1
+status=$?
+expected='^BENCH FAIL resetlimit cycle [0-9]+: tile 0 pass 8: frag_pass_again 0, expected 1$'
+if [ "$status" -eq 1 ] && grep -qE -- "$expected" "$out/$name.log"; then
+  report "$name" 0 " (seen to fail at tile 0 pass 8)"
+else
+  echo "status $status, expected 1 with a line matching $expected" >> "$out/$name.log"
+  report "$name" 1 ""
+fi
 
 summary
