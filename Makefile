@@ -8,7 +8,7 @@
 include tools/tools.mk
 
 LEVELS := slice top
-STAGES := synth floorplan scan pdn place repair detail cts groute droute route gds image views
+STAGES := synth floorplan scan pdn place repair detail cts groute droute route gds image views views-1.1
 
 .PHONY: all help $(foreach level,$(LEVELS),$(addsuffix -$(level),$(STAGES)))
 
@@ -17,6 +17,19 @@ all: handoff
 help:
 	@echo "targets: STAGE-LEVEL, STAGE in $(STAGES), LEVEL in $(LEVELS)"
 	@echo "         test, handoff, checks, signoff, equiv-LEVEL, equiv-LEVEL-fault"
+
+# make eco1 builds the released top and then its metal-only change, in
+# build/eco1, through routing, GDS, picture and views.
+ECOS := eco1
+
+.PHONY: $(ECOS) $(foreach eco,$(ECOS),equiv-$(eco) equiv-$(eco)-fault)
+
+$(ECOS):
+	@$(MAKE) --no-print-directory route-top gds-top
+	@$(MAKE) --no-print-directory LEVEL=top ECO=$@ route gds image views
+
+$(foreach eco,$(ECOS),equiv-$(eco) equiv-$(eco)-fault):
+	@$(MAKE) --no-print-directory LEVEL=top ECO=$(word 2,$(subst -, ,$@)) $(if $(filter %-fault,$@),equiv-fault,equiv)
 
 $(addsuffix -slice,$(STAGES)):
 	@$(MAKE) --no-print-directory LEVEL=slice $(@:-slice=)
@@ -60,7 +73,17 @@ else
 export LEVEL_DIR := build/$(LEVEL)
 endif
 
-DESIGN_JSON := designs/$(DESIGN_NAME).json
+# An ECO builds its own copy of the sources from the patches in eco/, and its
+# layout from the released top's routed database, in build/ECO.
+# Its last netlist is the changed routed one, which has no chain of stage
+# databases before it in its folder.
+ifneq ($(ECO),)
+export LEVEL_DIR     := build/$(ECO)
+export DESIGN_JSON   := designs/$(DESIGN_NAME)_$(ECO).json
+export EQUIV_NETLIST := $(LEVEL_DIR)/final.v
+else
+export DESIGN_JSON := designs/$(DESIGN_NAME).json
+endif
 ifneq ($(wildcard $(DESIGN_JSON)),)
 RTL_SOURCES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 else
@@ -144,8 +167,10 @@ $(LEVEL_DIR)/11_eco.odb: $(ROUTED_REPAIR_TCL)
 $(LEVEL_DIR)/%.def: $(LEVEL_DIR)/%.odb
 	@test -f $@
 
+ifeq ($(ECO),)
 $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.def $(LEVEL_DIR)/final.v: $(LEVEL_DIR)/11_eco.odb
 	@test -f $@
+endif
 
 floorplan: $(LEVEL_DIR)/2_floorplan.odb
 scan:      $(LEVEL_DIR)/3_scan.odb
@@ -208,27 +233,88 @@ else
 VIEW_SDC := $(SDC_FILE)
 endif
 
-$(LEVEL_DIR)/views/$(DESIGN_NAME).%.lib: $(LEVEL_DIR)/final.odb flow/views.tcl flow/load.tcl
-	@mkdir -p $(LEVEL_DIR)/views
-	@echo "views at $*"
-	@VIEW_CORNER=$* LIB_FILES="$(call corner_libs,$*,$(PNR_VTS))" MACRO_LIB_FILES="$(call view_macro_libs,$*)" \
-	  SDC_FILE=$(VIEW_SDC) $(call run_pnr,flow/views.tcl,$(LOGS)/views_$*.log) || (tail -20 $(LOGS)/views_$*.log; false)
+# $(call view_rule,FOLDER,HOOK) writes the views of one corner into FOLDER.
+# Release 1.0's views were written with the layout tool's default timing of
+# gate inputs, and those of release 1.1 with the hook that times them one by
+# one, as the sign-off does. The released top's flow reads the slice's views
+# of release 1.0, so that it rebuilds unchanged.
+define view_rule
+$(LEVEL_DIR)/$(1)/$(DESIGN_NAME).%.lib: $(LEVEL_DIR)/final.odb flow/views.tcl flow/load.tcl $(2)
+	@mkdir -p $(LEVEL_DIR)/$(1)
+	@echo "views at $$* in $(LEVEL_DIR)/$(1)"
+	@VIEW_CORNER=$$* VIEW_DIR=$(LEVEL_DIR)/$(1) VIEW_TIMING_TCL=$(2) LIB_FILES="$$(call corner_libs,$$*,$(PNR_VTS))" \
+	  MACRO_LIB_FILES="$$(call view_macro_libs,$$*)" SDC_FILE=$(VIEW_SDC) \
+	  $$(call run_pnr,flow/views.tcl,$(LOGS)/$(1)_$$*.log) || (tail -20 $(LOGS)/$(1)_$$*.log; false)
 
 # The abstract comes from the same run as the slow view.
-$(LEVEL_DIR)/views/$(DESIGN_NAME).lef: $(LEVEL_DIR)/views/$(DESIGN_NAME).SS.lib
-	@test -f $@
+$(LEVEL_DIR)/$(1)/$(DESIGN_NAME).lef: $(LEVEL_DIR)/$(1)/$(DESIGN_NAME).SS.lib
+	@test -f $$@
+endef
+
+ifeq ($(ECO),)
+$(eval $(call view_rule,views,))
+$(eval $(call view_rule,views_1_1,$(VIEW_TIMING_TCL)))
+else
+$(eval $(call view_rule,views,$(VIEW_TIMING_TCL)))
+endif
 
 views: $(foreach corner,$(VIEW_CORNERS),$(LEVEL_DIR)/views/$(DESIGN_NAME).$(corner).lib) $(LEVEL_DIR)/views/$(DESIGN_NAME).lef
+
+views-1.1: $(foreach corner,$(VIEW_CORNERS),$(LEVEL_DIR)/views_1_1/$(DESIGN_NAME).$(corner).lib) \
+           $(LEVEL_DIR)/views_1_1/$(DESIGN_NAME).lef
 
 $(ARRAY_VIEWS)/fakeregfile_128x64.SS.lib $(ARRAY_VIEWS)/fakeregfile_128x64.TT.lib \
 $(ARRAY_VIEWS)/fakeregfile_128x64.FF.lib &: flow/array_views.py
 	python3 flow/array_views.py --kit-lib $(LIB_DIR) --array $(LIB_DIR)/fakeregfile_128x64.lib --out $(ARRAY_VIEWS)
 
 # The top's synthesis reads the slice's views.
-build/slice/views/%:
+build/slice/views/% build/slice/views_1_1/%:
 	@$(MAKE) --no-print-directory LEVEL=slice $@
 
-.PHONY: synth floorplan scan pdn place repair detail cts groute droute route gds image views
+# ----------------------------------------------------------------------------
+# Metal-only change of the released top
+# ----------------------------------------------------------------------------
+# The patched sources are synthesized as the top was. The difference between
+# the two netlists is mapped onto the released top's spare cells, whose pins
+# are connected on its routed database, and only the nets whose pins change
+# are routed again.
+ifneq ($(ECO),)
+ECO_SOURCE  := $(LEVEL_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)_*.patch))
+ECO_COPIED  := rtl/*.sv models/*.sv model/*.py tb/*.sv tests/*.py tests/*.sv tests/cases/*
+
+$(ECO_SOURCE)/copied: $(ECO_PATCHES) scripts/eco_source.sh $(wildcard $(ECO_COPIED))
+	scripts/eco_source.sh $(ECO)
+	@touch $@
+
+$(filter $(ECO_SOURCE)/%,$(RTL_FILES)): $(ECO_SOURCE)/copied
+	@test -f $@
+
+build/top/%:
+	@$(MAKE) --no-print-directory LEVEL=top $@
+
+ECO_LIBS := $(call corner_libs,SS,$(PNR_VTS))
+
+$(LEVEL_DIR)/eco_patch.tcl: build/top/1_synth.v $(LEVEL_DIR)/1_synth.v build/top/final.v build/top/final.def \
+                            flow/eco_patch.py
+	python3 flow/eco_patch.py --released build/top/1_synth.v --patched $(LEVEL_DIR)/1_synth.v \
+	  --layout build/top/final.v --def build/top/final.def --liberty "$(ECO_LIBS)" --constant scan_en=0 \
+	  --net-prefix $(ECO)_ --out $@ --report $(REPORTS)/eco_patch.rpt
+
+$(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.def $(LEVEL_DIR)/final.v $(LEVEL_DIR)/final.spef &: \
+    build/top/final.odb build/top/final.spef $(LEVEL_DIR)/eco_patch.tcl flow/eco_change.tcl flow/load.tcl \
+    flow/report.tcl $(SDC_FILE)
+	ECO_START=build/top/final.odb ECO_START_SPEF=build/top/final.spef ECO_PATCH=$(LEVEL_DIR)/eco_patch.tcl \
+	  $(call run_pnr,flow/eco_change.tcl,$(LOGS)/12_eco.log) || (tail -20 $(LOGS)/12_eco.log; false)
+	@cat $(REPORTS)/12_released.summary.rpt $(REPORTS)/12_eco.summary.rpt
+
+eco-source: $(ECO_SOURCE)/copied
+eco-patch:  $(LEVEL_DIR)/eco_patch.tcl
+
+.PHONY: eco-source eco-patch
+endif
+
+.PHONY: synth floorplan scan pdn place repair detail cts groute droute route gds image views views-1.1
 
 endif
 
@@ -258,23 +344,36 @@ endif
 # Tests, hand-off and sign-off
 # ============================================================================
 # make test checks the model, the vectors and the RTL. make handoff builds
-# both levels to GDS with their views and gathers what integration takes in
-# build/handoff, with a MANIFEST of its files. make checks runs the project's
-# own checks of the netlists, layouts and views. make signoff does all of
-# that and runs the sign-off command on the slice and then on the top.
+# both levels to GDS with their views, and the metal-only change of the top,
+# and gathers what integration takes of the current release in build/handoff,
+# with a MANIFEST of its files. make handoff-1.0 gathers release 1.0 (the
+# released top) in build/handoff_1_0. make checks runs the project's own
+# checks of the netlists, layouts and views of both releases. make signoff
+# does all of that and runs the sign-off command on the slice, the released
+# top and the changed top.
 
-.PHONY: test handoff handoff-folder checks signoff
+RELEASE     := 1.1
+RELEASE_ECO := eco1
+
+.PHONY: test handoff handoff-1.0 handoff-folder checks signoff
 
 test:
 	scripts/test.sh
 
 handoff:
+	@$(MAKE) --no-print-directory route-slice gds-slice views-slice views-1.1-slice image-slice
+	@$(MAKE) --no-print-directory route-top gds-top image-top views-top
+	@$(MAKE) --no-print-directory LEVEL=top ECO=$(RELEASE_ECO) route gds image views
+	@$(MAKE) --no-print-directory LEVEL=top ECO=$(RELEASE_ECO) HANDOFF=build/handoff RELEASE=$(RELEASE) handoff-folder
+
+handoff-1.0:
 	@$(MAKE) --no-print-directory route-slice gds-slice views-slice image-slice
 	@$(MAKE) --no-print-directory route-top gds-top image-top views-top
-	@$(MAKE) --no-print-directory LEVEL=top handoff-folder
+	@$(MAKE) --no-print-directory LEVEL=top HANDOFF=build/handoff_1_0 RELEASE=1.0 handoff-folder
 
 ifeq ($(LEVEL),top)
-HANDOFF := build/handoff
+HANDOFF ?= build/handoff
+SLICE_VIEWS := $(if $(filter 1.0,$(RELEASE)),build/slice/views,build/slice/views_1_1)
 
 # Each file of the folder as FILE:SOURCE
 HANDOFF_FILES := \
@@ -286,8 +385,8 @@ HANDOFF_FILES := \
   top/tasu_top.func.sdc:$(LEVEL_DIR)/handoff/tasu_top.func.sdc \
   top/tasu_top.shift.sdc:$(LEVEL_DIR)/handoff/tasu_top.shift.sdc \
   slice/tasu_slice.gds:build/slice/final.gds \
-  slice/tasu_slice.lef:build/slice/views/tasu_slice.lef \
-  $(foreach corner,$(VIEW_CORNERS),slice/tasu_slice.$(corner).lib:build/slice/views/tasu_slice.$(corner).lib) \
+  slice/tasu_slice.lef:$(SLICE_VIEWS)/tasu_slice.lef \
+  $(foreach corner,$(VIEW_CORNERS),slice/tasu_slice.$(corner).lib:$(SLICE_VIEWS)/tasu_slice.$(corner).lib) \
   slice/tasu_slice.v:build/slice/final.v \
   slice/tasu_slice.spef:build/slice/final.spef \
   pin_alignment.rpt:$(LEVEL_DIR)/handoff/pin_alignment.rpt
@@ -310,11 +409,12 @@ handoff-folder: $(foreach entry,$(HANDOFF_FILES),$(call handoff_source,$(entry))
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/top $(HANDOFF)/slice
 	@$(foreach entry,$(HANDOFF_FILES),cp $(call handoff_source,$(entry)) $(HANDOFF)/$(call handoff_file,$(entry)) &&) true
-	@tclsh flow/handoff_manifest.tcl $(HANDOFF) $(LEVEL_DIR)/final.v
+	@tclsh flow/handoff_manifest.tcl $(HANDOFF) $(LEVEL_DIR)/final.v $(RELEASE)
 endif
 
-checks: handoff
+checks: handoff handoff-1.0
 	scripts/layout_checks.sh
+	scripts/eco_checks.sh $(RELEASE_ECO)
 
 # The runs write their figures to runs/signoff.csv, which is committed with
 # the run records.
@@ -323,6 +423,7 @@ SIGNOFF_CORES ?= 8
 signoff: checks
 	signoff run signoff/tasu_slice.toml -j $(SIGNOFF_CORES) --record
 	signoff run signoff/tasu_top.toml -j $(SIGNOFF_CORES) --record
+	signoff run signoff/tasu_top_$(RELEASE_ECO).toml -j $(SIGNOFF_CORES) --record
 
 # ============================================================================
 # Idle power

@@ -1,9 +1,9 @@
 # ============================================================================
 # handoff_manifest.tcl : manifest of the hand-off folder
 # ============================================================================
-# Run in tclsh as tclsh flow/handoff_manifest.tcl FOLDER TOP_NETLIST.
+# Run in tclsh as tclsh flow/handoff_manifest.tcl FOLDER TOP_NETLIST RELEASE.
 
-lassign $argv folder top_netlist
+lassign $argv folder top_netlist release
 
 set commit [exec git rev-parse HEAD]
 set changes [split [string trimright [exec git status --porcelain] \n] \n]
@@ -24,6 +24,7 @@ set files [lsort [lmap path [glob -directory $folder -type f */* *] {
 set manifest [open $folder/MANIFEST w]
 puts $manifest "Hand-off of the translucency auto-sort unit (tasu_top)"
 puts $manifest ""
+puts $manifest [format "%-10s %s" release $release]
 puts $manifest [format "%-10s %s" commit $commit]
 puts $manifest [format "%-10s %s" tree [expr {[llength $changes] ? "dirty, [llength $changes] paths changed or new" : "clean"}]]
 foreach change $changes {
@@ -32,6 +33,14 @@ foreach change $changes {
 puts $manifest ""
 puts $manifest "Notes"
 puts $manifest ""
+if {$release eq "1.1"} {
+  puts $manifest "The top of release 1.1 is the routed top of release 1.0 with the metal-only change"
+  puts $manifest "eco1, which sets the pass limit after reset to 16. The slice's layout, netlist and"
+  puts $manifest "parasitics are those of release 1.0. Its timing views are written again from the same"
+  puts $manifest "layout with the gate inputs timed one by one, as the sign-off times them; those of"
+  puts $manifest "release 1.0 read up to 16 ps more pessimistic on some array ports."
+  puts $manifest ""
+}
 puts $manifest "The top's GDS holds the layout of the slices. Its $arrays arrays (fakeregfile_128x64)"
 puts $manifest "have no layout in the kit and stay empty cells, to be filled with the memory's own layout."
 puts $manifest ""

@@ -16,7 +16,15 @@ read_spef $::env(LEVEL_DIR)/final.spef
 read_sdc  $::env(SDC_FILE)
 
 set corner $::env(VIEW_CORNER)
-set views  $::env(LEVEL_DIR)/views
+set views  $::env(VIEW_DIR)
+
+# Release 1.1's views time the inputs of a gate one by one, as the sign-off
+# does. The layout tool's default times inputs that carry one signal as
+# switching together, which left the slice's array ports up to 16 ps
+# pessimistic in release 1.0's views.
+if {$::env(VIEW_TIMING_TCL) ne ""} {
+  source $::env(VIEW_TIMING_TCL)
+}
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
   $views/$::env(DESIGN_NAME).$corner.lib
