@@ -10,6 +10,9 @@ source [file join [file dirname [info script]] checks.tcl]
 
 set arguments [script_arguments "check_views_lib.tcl LEVEL CORNER \[VIEW\]" 2]
 
+# With ECO=NAME in the environment, the make settings, and so the routed
+# top, are those of the metal-only change in build/NAME.
+
 # Slew in ps at every input and load in fF at every output. The first is the
 # constraints' load, the second four times the load and slew.
 set points {{20 4} {80 16}}
@@ -187,7 +190,7 @@ foreach file [concat [list $netlist $spef $sdc $view] $libs] {
     cannot_check "$file not found"
   }
 }
-set work [file join $::root build view_checks $design.$corner]
+set work [file join $::root build view_checks [file tail $level_dir].$corner]
 file mkdir $work
 
 # ----------------------------------------------------------------------------

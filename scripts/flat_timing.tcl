@@ -67,7 +67,10 @@ read_hierarchy $top_netlist $slice_netlist $top_spef $slice_spef $slices
 
 # A loaded net left without parasitics would be timed as an ideal wire. The
 # timer also lists drivers whose outputs are unused (a full adder's CON, for
-# one), and those are passed over.
+# one), and those are passed over. The report already escapes the brackets
+# inside a name (u_x.y\[3\]$_DFF_P_/QN) as get_pins takes them, so only the
+# wildcards are escaped here. A listed driver that is not found stops the
+# check rather than dropping out of the list.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers} $annotation -> \
         count listed partial]} {
@@ -75,11 +78,14 @@ if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannot
 }
 set bare {}
 foreach name [split [string trim $listed] \n] {
-  set pin [get_pins -quiet [string map {\[ \\[ \] \\] * \\* ? \\?} [string trim $name]]]
-  if {$pin eq ""} continue
+  set name [string trim $name]
+  set pin [get_pins -quiet [string map {* \\* ? \\?} $name]]
+  if {[llength $pin] != 1} {
+    cannot_check "unannotated driver $name found [llength $pin] times in the netlists"
+  }
   set others [lsearch -all -inline -not -exact [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] $pin]
   if {[llength $others]} {
-    lappend bare [string trim $name]
+    lappend bare $name
   }
 }
 figure "loaded nets without parasitics" "[expr {[llength $bare] + $partial}] of [expr {$count + $partial}] listed" \

@@ -10,7 +10,7 @@ source [file join [file dirname [info script]] checks.tcl]
 
 set usage "idle_power.tcl \[LOAD_ACTIVITY IDLE_ACTIVITY \[TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF\]\]"
 lassign [script_arguments $usage 0] load_activity idle_activity top_netlist slice_netlist top_spef slice_spef
-set power_dir [file join $::root build power]
+set power_dir [expr {[info exists ::env(POWER_DIR)] ? $::env(POWER_DIR) : [file join $::root build power]}]
 foreach {name default} [list \
   load_activity [file join $power_dir activity load.saif] \
   idle_activity [file join $power_dir activity idle.saif] \

@@ -2,7 +2,7 @@
 # ============================================================================
 # layout_checks.sh : own checks of the netlists and layouts of both levels
 # ============================================================================
-# Usage: scripts/layout_checks.sh    (after make handoff; prints one line
+# Usage: scripts/layout_checks.sh    (after make handoff and make handoff-1.0; prints one line
 # per check and a closing count)
 #
 # The checks run as four jobs side by side, at 12 threads in all: the
@@ -21,7 +21,11 @@ source scripts/lib.sh
 
 faults=$out/faults
 mkdir -p "$faults"
+# The released top's views are those of release 1.0 (make handoff-1.0), and
+# the slice's those of release 1.1 (make handoff), whose slice views time gate
+# inputs one by one as the sign-off does.
 handoff=build/handoff
+handoff_1_0=build/handoff_1_0
 
 netlists_and_layouts() {
   # --------------------------------------------------------------------------
@@ -80,8 +84,8 @@ netlists_and_layouts() {
   # power grid stage wrote, and a copy with one point moved.
   check bump_sources python3 scripts/bump_sources.py
   misses bump_sources_moved "sources.VSS" bash -c \
-    "awk 'f == 1 { sub(/\\[\"M9\", /, \"[\\\"M9\\\", 1\"); f = 2 } /^sources.VSS/ { f = 1 } { print }' signoff/tasu_top.toml > $faults/tasu_top.toml &&
-     python3 scripts/bump_sources.py $faults/tasu_top.toml"
+    "awk 'f == 1 { sub(/\\[\"M9\", /, \"[\\\"M9\\\", 1\"); f = 2 } /^sources.VSS/ { f = 1 } { print }' signoff/tasu_top.common.toml > $faults/tasu_top.common.toml &&
+     python3 scripts/bump_sources.py $faults/tasu_top.common.toml"
 
   mkdir -p "$faults/reports"
   cp build/slice/reports/11_eco.*.rpt "$faults/reports/" 2> /dev/null
@@ -114,6 +118,12 @@ flat_timing() {
   check flat_timing_func scripts/flat_timing.tcl func
   check flat_timing_shift scripts/flat_timing.tcl shift
   check flat_timing_inputs bash -c "scripts/flat_timing.tcl func $faults/none.v; [ \$? -eq 2 ]"
+  # The fault is planted in a folder laid out as the build, because plant.py
+  # takes its paths from the folder it runs in.
+  misses flat_timing_escaped_net "loaded nets without parasitics" bash -c \
+    "mkdir -p $faults/escaped/build/top && cp build/top/final.spef $faults/escaped/build/top/ &&
+     (cd $faults/escaped && python3 $PWD/tests/faults/plant.py top_escaped_net_unextracted) &&
+     scripts/flat_timing.tcl func build/top/final.v build/slice/final.v $faults/escaped/build/top/final.spef build/slice/final.spef"
   # The top as placed has no clock tree yet, so its registers are clocked far
   # from those of the slices.
   misses neighbour_skew_no_tree "worst neighbour skew" bash -c \
@@ -136,28 +146,32 @@ hand_off_views() {
   # --------------------------------------------------------------------------
   # Hand-off views against the routed layouts, and their runs on planted faults
   # --------------------------------------------------------------------------
-  # The checks read the folder that make handoff gathers. Each timing view of
-  # the top is timed against the routed top in its own corner, with the
-  # slices' and the arrays' views of that corner.
-  check views_lef_top scripts/check_views_lef.py $handoff/top/tasu_top.lef build/top/final.def
+  # The checks read the folders that make handoff and make handoff-1.0
+  # gather. Each timing view is timed against its routed level in its own
+  # corner, the top's with the slices' and the arrays' views of that corner.
+  check views_lef_top scripts/check_views_lef.py $handoff_1_0/top/tasu_top.lef build/top/final.def
   check views_lef_slice scripts/check_views_lef.py $handoff/slice/tasu_slice.lef build/slice/final.def
   for corner in SS TT FF; do
-    check views_lib_top_$corner scripts/check_views_lib.tcl top $corner $handoff/top/tasu_top.$corner.lib
+    check views_lib_top_$corner scripts/check_views_lib.tcl top $corner $handoff_1_0/top/tasu_top.$corner.lib
+    check views_lib_slice_$corner scripts/check_views_lib.tcl slice $corner $handoff/slice/tasu_slice.$corner.lib
   done
-  check views_gds_top scripts/check_views_gds.py $handoff/top/tasu_top.gds build/top/final.def \
+  check views_gds_top scripts/check_views_gds.py $handoff_1_0/top/tasu_top.gds build/top/final.def \
     tasu_slice=build/slice/final.def
   check views_gds_slice scripts/check_views_gds.py $handoff/slice/tasu_slice.gds build/slice/final.def
 
   views=$out/view_faults
   mkdir -p "$views"
   misses views_lef_faults "pin names|pin layers|pin places" bash -c \
-    "tests/view_faults.py lef $handoff/top/tasu_top.lef $views/tasu_top.lef &&
+    "tests/view_faults.py lef $handoff_1_0/top/tasu_top.lef $views/tasu_top.lef &&
      scripts/check_views_lef.py $views/tasu_top.lef build/top/final.def"
   misses views_lib_faults "SS input setup|SS output delay, late" bash -c \
-    "tests/view_faults.py lib $handoff/top/tasu_top.SS.lib $views/tasu_top.SS.lib &&
+    "tests/view_faults.py lib $handoff_1_0/top/tasu_top.SS.lib $views/tasu_top.SS.lib &&
      scripts/check_views_lib.tcl top SS $views/tasu_top.SS.lib"
+  misses views_lib_slice_faults "SS input setup|SS output delay, late" bash -c \
+    "tests/view_faults.py lib $handoff/slice/tasu_slice.SS.lib $views/tasu_slice.SS.lib &&
+     scripts/check_views_lib.tcl slice SS $views/tasu_slice.SS.lib"
   misses views_gds_faults "tasu_top instances|tasu_top vias|cells with a drawing" bash -c \
-    "tests/view_faults.py gds $handoff/top/tasu_top.gds $views/tasu_top.gds &&
+    "tests/view_faults.py gds $handoff_1_0/top/tasu_top.gds $views/tasu_top.gds &&
      scripts/check_views_gds.py $views/tasu_top.gds build/top/final.def tasu_slice=build/slice/final.def"
 }
 

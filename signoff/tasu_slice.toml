@@ -197,10 +197,20 @@ release = true
 
 # The equivalence run takes the newest netlist of an unbroken run of stage
 # outputs, so every stage database goes into the copy with its time stamp.
+# Only a proved difference prints its point after NOT-EQUIVALENT. The swapped
+# gate inside the logic can reach several outputs, so its point is left open.
 [[fault]]
 name    = "equiv_swapped_inputs"
 build   = "python3 tests/faults/plant.py slice_gate_inputs"
 command = "make --no-print-directory equiv-slice"
-says    = "FAIL equiv_slice"
+says    = "NOT-EQUIVALENT at "
+needs   = ["build/slice/1_synth.v", "build/slice/*.odb", "build/slice/final.v", "build/slice/stages/*"]
+release = true
+
+[[fault]]
+name    = "equiv_inverted_port"
+build   = "python3 tests/faults/plant.py slice_drain_inverted"
+command = "make --no-print-directory equiv-slice"
+says    = "NOT-EQUIVALENT at drn_out_word[0]"
 needs   = ["build/slice/1_synth.v", "build/slice/*.odb", "build/slice/final.v", "build/slice/stages/*"]
 release = true

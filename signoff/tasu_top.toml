@@ -83,6 +83,16 @@ says    = "loaded nets without parasitics: "
 needs   = ["build/*/final.v", "build/*/final.spef"]
 release = true
 
+# The same with the net of a register whose name is an escaped identifier,
+# which the report prints with backslashes before its brackets.
+[[fault]]
+name    = "flat_timing_unextracted_escaped_net"
+build   = "python3 tests/faults/plant.py top_escaped_net_unextracted"
+command = "scripts/flat_timing.tcl func"
+says    = 'loaded nets without parasitics: u_tag_output.tag_quad\[0\]'
+needs   = ["build/*/final.v", "build/*/final.spef"]
+release = true
+
 [[fault]]
 name    = "neighbour_skew_late_slice"
 build   = "python3 tests/faults/plant.py late_slice_clock"
@@ -100,11 +110,21 @@ release = true
 
 # The equivalence run takes the newest netlist of an unbroken run of stage
 # outputs, so every stage database goes into the copy with its time stamp.
+# Only a proved difference prints its point after NOT-EQUIVALENT. The swapped
+# gate inside the logic can reach several outputs, so its point is left open.
 [[fault]]
 name    = "equiv_swapped_inputs"
 build   = "python3 tests/faults/plant.py top_gate_inputs"
 command = "make --no-print-directory equiv-top"
-says    = "FAIL equiv_top"
+says    = "NOT-EQUIVALENT at "
+needs   = ["build/top/1_synth.v", "build/top/*.odb", "build/top/final.v", "build/top/stages/*"]
+release = true
+
+[[fault]]
+name    = "equiv_inverted_port"
+build   = "python3 tests/faults/plant.py top_drain_inverted"
+command = "make --no-print-directory equiv-top"
+says    = "NOT-EQUIVALENT at drn_rgba[0]"
 needs   = ["build/top/1_synth.v", "build/top/*.odb", "build/top/final.v", "build/top/stages/*"]
 release = true
 

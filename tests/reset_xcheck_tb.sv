@@ -4,6 +4,11 @@
 
 `timescale 1ns / 1ps
 
+// The netlist run defines the probe from the pass limit flops' outputs.
+`ifndef PASS_LIMIT_PROBE
+`define PASS_LIMIT_PROBE dut.u_frag_input.pass_limit
+`endif
+
 module reset_xcheck_tb;
 
   import tasu_pkg::*;
@@ -59,6 +64,8 @@ module reset_xcheck_tb;
   logic [SCAN_CHAINS-1:0] scan_in;
   logic [SCAN_CHAINS-1:0] scan_out;
 
+  logic [3:0]             pass_limit;
+
   tasu_top dut (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -94,6 +101,8 @@ module reset_xcheck_tb;
     .scan_out        (scan_out)
   );
 
+  assign pass_limit = `PASS_LIMIT_PROBE;
+
   // --------------------------------------------------------------------------
   // Fragment list
   // --------------------------------------------------------------------------
@@ -112,6 +121,8 @@ module reset_xcheck_tb;
   longint cycle;
   longint checked;
   real    period_ns;
+  int         limit_after_reset;
+  logic [3:0] limit_seen;
   logic   checking;
   logic   in_reset_window;
   int     reset_low_edges;
@@ -145,6 +156,10 @@ module reset_xcheck_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.714;
     end
+    if (!$value$plusargs("pass_limit_reset=%d", limit_after_reset)) begin
+      limit_after_reset = PASS_LIMIT_RESET;
+    end
+    limit_seen      = 'x;
     phase           = "start";
     cycle           = 0;
     checked         = 0;
@@ -161,6 +176,9 @@ module reset_xcheck_tb;
     pixels          = 0;
     drained         = 1'b0;
     end_left        = END_CYCLES;
+    if (limit_after_reset < 1 || limit_after_reset > 16) begin
+      fail($sformatf("pass_limit_reset=%0d is not a limit of 1 to 16 passes", limit_after_reset));
+    end
 
     rst_n      = 1'bx;
     scan_en    = 1'b0;
@@ -219,6 +237,22 @@ module reset_xcheck_tb;
       fail("a control output is high while the ports are in reset");
     end
     checked++;
+  endtask
+
+  // No configuration word reaches the unit before the traffic, so the limit
+  // holds its reset value through the idle window. The register holds 0 for
+  // a limit of 16 passes.
+  task automatic check_pass_limit();
+    logic [3:0] expected;
+    expected = 4'(limit_after_reset);
+    if ($isunknown(pass_limit)) begin
+      fail($sformatf("pass limit register %b after reset, unknown", pass_limit));
+    end
+    if (pass_limit !== expected) begin
+      fail($sformatf("pass limit register %0d after reset (limit %0d), expected %0d (limit %0d)",
+                     pass_limit, pass_limit == 0 ? 16 : pass_limit, expected, limit_after_reset));
+    end
+    limit_seen = pass_limit;
   endtask
 
   // --------------------------------------------------------------------------
@@ -349,6 +383,7 @@ module reset_xcheck_tb;
 
     if (release_edges > 2 && release_edges <= 2 + IDLE_CYCLES) begin
       phase = "idle";
+      check_pass_limit();
     end else if (release_edges > 2 + IDLE_CYCLES && end_left > 0) begin
       phase = "traffic";
       front_step();
@@ -364,8 +399,13 @@ module reset_xcheck_tb;
       if (pixels != 256 || pass_number != 3) begin
         fail($sformatf("%0d passes and %0d pixels drained, expected 3 and 256", pass_number, pixels));
       end
+      if ($isunknown(limit_seen)) begin
+        fail("the pass limit register was never checked");
+      end
       $display("INFO reset of %0d cycles, %0d cycles checked, %0d passes, %0d pixels drained",
                RESET_CYCLES, checked, pass_number, pixels);
+      $display("INFO pass limit register %0d after reset, a limit of %0d passes",
+               limit_seen, limit_seen == 0 ? 16 : limit_seen);
       $display("BENCH PASS");
       $finish;
     end

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# view_faults.py : copies of the top's views with planted faults
+# view_faults.py : copies of hand-off views with planted faults
 # ============================================================================
 # Usage: tests/view_faults.py lef|lib|gds IN OUT
 
@@ -44,11 +44,22 @@ def shift_table(text, pin, group, table, offset):
     sys.exit(f"view_faults.py: no {group} group with {table} on {pin}")
 
 
+# Output and input that take the faults, by the view's cell
+LIB_FAULT_PINS = {
+    "tasu_top": ("drn_valid", "frag_valid"),
+    "tasu_slice": ("pass_found", "frag_in_word[0]"),
+}
+
+
 def lib_faults(text):
-    """Makes drn_valid's clock-to-output 10 ps late and frag_valid's setup
+    """Makes the output's clock-to-output 10 ps late and the input's setup
     3 ps long."""
-    text = shift_table(text, "drn_valid", "rising_edge", "cell_rise", 10.0)
-    return shift_table(text, "frag_valid", "setup_rising", "rise_constraint", 3.0)
+    cell = re.search(r'cell \("(\w+)"\)', text)
+    if not cell or cell[1] not in LIB_FAULT_PINS:
+        sys.exit("view_faults.py: the view's cell is neither tasu_top nor tasu_slice")
+    output, data_input = LIB_FAULT_PINS[cell[1]]
+    text = shift_table(text, output, "rising_edge", "cell_rise", 10.0)
+    return shift_table(text, data_input, "setup_rising", "rise_constraint", 3.0)
 
 
 # ----------------------------------------------------------------------------

@@ -55,10 +55,12 @@ def swap_and_or_inputs(text):
     return text[:gate.start(3)] + swapped + text[gate.end(3):]
 
 
-def invert_drain_bit(text):
-    """Puts an inverter in place of the buffer that drives drn_rgba[0]."""
-    buffer = find(r"(?ms)^ *(BUF\w+) +\S+ +\([^;]*?\.Y\(drn_rgba\[0\]\)\);", text)
-    return text[:buffer.start(1)] + "INVx2_ASAP7_75t_R" + text[buffer.end(1):]
+def invert_port(port):
+    """Puts an inverter in place of the buffer that drives the output port."""
+    def edit(text):
+        buffer = find(rf"(?ms)^ *(BUF\w+) +\S+ +\([^;]*?\.Y\({re.escape(port)}\)\);", text)
+        return text[:buffer.start(1)] + "INVx2_ASAP7_75t_R" + text[buffer.end(1):]
+    return edit
 
 
 def low_vt_to_regular(text):
@@ -99,9 +101,8 @@ def late_leaf_clock(text):
 
 def drop_loaded_net(text):
     """Removes the parasitics of the first net that a plainly named kit cell
-    drives into a load, which leaves the net ideal. The flat timing passed
-    over such a net when its driver was a register with an escaped name, so
-    those drivers are left alone."""
+    drives into a load, which leaves the net ideal. Drivers with escaped
+    names have a fault of their own."""
     names = dict(re.findall(r"(?m)^(\*\d+) (\S+)$", text[:text.index("\n*D_NET")]))
     for net in re.finditer(r"(?ms)^\*D_NET .*?^\*END\n\n?", text):
         driver = re.search(r"(?m)^\*I (\*\d+):\w+ O \*D \w+_ASAP7_75t_", net.group())
@@ -109,6 +110,19 @@ def drop_loaded_net(text):
                 and re.search(r"(?m)^\*I \S+ I ", net.group())):
             return text[:net.start()] + text[net.end():]
     raise NotPlanted("no net from a plainly named kit cell to a load")
+
+
+def drop_escaped_net(text):
+    """Removes the parasitics of the first net that a kit cell with an
+    escaped, indexed name (a register such as u_x.y[3]$_DFF_P_) drives into
+    a load."""
+    names = dict(re.findall(r"(?m)^(\*\d+) (\S+)$", text[:text.index("\n*D_NET")]))
+    for net in re.finditer(r"(?ms)^\*D_NET .*?^\*END\n\n?", text):
+        driver = re.search(r"(?m)^\*I (\*\d+):\w+ O \*D \w+_ASAP7_75t_", net.group())
+        if (driver and "\\[" in names.get(driver.group(1), "")
+                and re.search(r"(?m)^\*I \S+ I ", net.group())):
+            return text[:net.start()] + text[net.end():]
+    raise NotPlanted("no net from a kit cell with an escaped name to a load")
 
 
 # ----------------------------------------------------------------------------
@@ -165,31 +179,45 @@ def busy_idle(text):
     return Path("build/power/activity/load.saif").read_text()
 
 
+def released_top(text):
+    """Takes the released top's netlist for the changed one, as if the
+    change had not been made."""
+    return Path("build/top/final.v").read_text()
+
+
 # ----------------------------------------------------------------------------
 # Faults by name
 # ----------------------------------------------------------------------------
 FAULTS = {
-    "slice_scan_enable":   ("build/slice/final.v", tie_scan_enable),
-    "slice_gate_inputs":   ("build/slice/final.v", swap_and_or_inputs),
-    "slice_slow_cells":    ("build/slice/final.v", low_vt_to_regular),
-    "slice_late_leaf":     ("build/slice/final.spef", late_leaf_clock),
-    "slice_chain_pin":     ("build/slice/7_detail.def", layout_faults.move_pin),
-    "slice_chain_open":    ("build/slice/7_detail.def", layout_faults.open_scan),
-    "slice_slvt":          ("build/slice/final.def", layout_faults.to_slvt),
-    "slice_hold_names":    ("build/slice/final.def", layout_faults.hold_names),
-    "slice_setup":         ("build/slice/reports/11_eco.summary.rpt", negative_setup),
-    "slice_router":        ("build/slice/reports/11_eco.check.rpt", router_violation),
-    "top_scan_enable":     ("build/top/final.v", tie_scan_enable),
-    "top_gate_inputs":     ("build/top/final.v", swap_and_or_inputs),
-    "top_drain_inverted":  ("build/top/final.v", invert_drain_bit),
-    "top_array_flipped":   ("build/top/7_detail.def", flip_array),
-    "top_slice_raised":    ("build/top/final.def", raise_slice),
-    "top_slvt":            ("build/top/final.def", layout_faults.to_slvt),
-    "top_array_lead":      ("build/top/reports/11_eco.hierarchy.rpt", short_array_lead),
-    "top_bump_moved":      ("build/top/reports/4_pdn.bumps.toml", move_bump),
-    "late_slice_clock":    ("build/top/final.spef", late_slice_clock),
-    "top_net_unextracted": ("build/top/final.spef", drop_loaded_net),
-    "idle_as_load":        ("build/power/activity/idle.saif", busy_idle),
+    "slice_scan_enable":           ("build/slice/final.v", tie_scan_enable),
+    "slice_gate_inputs":           ("build/slice/final.v", swap_and_or_inputs),
+    "slice_drain_inverted":        ("build/slice/final.v", invert_port("drn_out_word[0]")),
+    "slice_slow_cells":            ("build/slice/final.v", low_vt_to_regular),
+    "slice_late_leaf":             ("build/slice/final.spef", late_leaf_clock),
+    "slice_chain_pin":             ("build/slice/7_detail.def", layout_faults.move_pin),
+    "slice_chain_open":            ("build/slice/7_detail.def", layout_faults.open_scan),
+    "slice_slvt":                  ("build/slice/final.def", layout_faults.to_slvt),
+    "slice_hold_names":            ("build/slice/final.def", layout_faults.hold_names),
+    "slice_setup":                 ("build/slice/reports/11_eco.summary.rpt", negative_setup),
+    "slice_router":                ("build/slice/reports/11_eco.check.rpt", router_violation),
+    "top_scan_enable":             ("build/top/final.v", tie_scan_enable),
+    "top_gate_inputs":             ("build/top/final.v", swap_and_or_inputs),
+    "top_drain_inverted":          ("build/top/final.v", invert_port("drn_rgba[0]")),
+    "top_array_flipped":           ("build/top/7_detail.def", flip_array),
+    "top_slice_raised":            ("build/top/final.def", raise_slice),
+    "top_slvt":                    ("build/top/final.def", layout_faults.to_slvt),
+    "top_array_lead":              ("build/top/reports/11_eco.hierarchy.rpt", short_array_lead),
+    "top_bump_moved":              ("build/top/reports/4_pdn.bumps.toml", move_bump),
+    "late_slice_clock":            ("build/top/final.spef", late_slice_clock),
+    "top_net_unextracted":         ("build/top/final.spef", drop_loaded_net),
+    "top_escaped_net_unextracted": ("build/top/final.spef", drop_escaped_net),
+    "idle_as_load":                ("build/power/activity/idle.saif", busy_idle),
+    "eco1_scan_enable":            ("build/eco1/final.v", tie_scan_enable),
+    "eco1_released_top":           ("build/eco1/final.v", released_top),
+    "eco1_late_slice_clock":       ("build/eco1/final.spef", late_slice_clock),
+    "eco1_net_unextracted":        ("build/eco1/final.spef", drop_loaded_net),
+    "eco1_slice_raised":           ("build/eco1/final.def", raise_slice),
+    "eco1_slvt":                   ("build/eco1/final.def", layout_faults.to_slvt),
 }
 
 
