@@ -45,21 +45,6 @@ faults=$out/faults
 mkdir -p "$faults"
 echo "top $top_dir, slices build/slice, RTL $source_root, results $out"
 
-# Passes when a check ends with status 1 and prints the text given.
-catches() {
-  local name=$1
-  local text=$2
-  shift 2
-  "$@" > "$out/$name.log" 2>&1
-  local status=$?
-  if [ "$status" -eq 1 ] && grep -qF -- "$text" "$out/$name.log"; then
-    report "$name" 0 " (seen to print $text)"
-  else
-    echo "status $status, expected 1 with $text" >> "$out/$name.log"
-    report "$name" 1 ""
-  fi
-}
-
 # Plants a fault of tests/faults/plant.py in a copy of one file of the top,
 # in a folder laid out as the project's root.
 plant() {
@@ -202,38 +187,11 @@ hand_off_views() {
 # ----------------------------------------------------------------------------
 # Jobs
 # ----------------------------------------------------------------------------
-# A job that ends without its closing count has crashed, and counts as a
-# failed check.
 root=$PWD
 export -f plant
 export eco top_dir faults root
 start=$(date +%s)
-declare -A pids
-for job in "${jobs[@]}"; do
-  (
-    passed=0
-    failed=0
-    open=0
-    "$job"
-    echo "job counts $passed $failed $open"
-  ) > "$out/job_$job.txt" 2>&1 &
-  pids[$job]=$!
-done
-
-for job in "${jobs[@]}"; do
-  wait "${pids[$job]}"
-  counts=$(grep '^job counts ' "$out/job_$job.txt" | tail -n 1)
-  grep -v '^job counts ' "$out/job_$job.txt"
-  if [ -z "$counts" ]; then
-    echo "FAIL job $job ended without its count (lines in $out/job_$job.txt)"
-    failed=$((failed + 1))
-  else
-    read -r _ _ job_passed job_failed job_open <<< "$counts"
-    passed=$((passed + job_passed))
-    failed=$((failed + job_failed))
-    open=$((open + job_open))
-  fi
-done
+run_jobs "${jobs[@]}"
 
 echo "jobs ${jobs[*]} in $(( $(date +%s) - start )) s"
 summary

@@ -178,34 +178,6 @@ hand_off_views() {
 # ----------------------------------------------------------------------------
 # Jobs
 # ----------------------------------------------------------------------------
-# A job that ends without its closing count has crashed, and counts as a
-# failed check.
-jobs=(netlists_and_layouts flat_timing power hand_off_views)
-declare -A pids
-for job in "${jobs[@]}"; do
-  (
-    passed=0
-    failed=0
-    open=0
-    "$job"
-    echo "job counts $passed $failed $open"
-  ) > "$out/job_$job.txt" 2>&1 &
-  pids[$job]=$!
-done
-
-for job in "${jobs[@]}"; do
-  wait "${pids[$job]}"
-  counts=$(grep '^job counts ' "$out/job_$job.txt" | tail -n 1)
-  grep -v '^job counts ' "$out/job_$job.txt"
-  if [ -z "$counts" ]; then
-    echo "FAIL job $job ended without its count (lines in $out/job_$job.txt)"
-    failed=$((failed + 1))
-  else
-    read -r _ _ job_passed job_failed job_open <<< "$counts"
-    passed=$((passed + job_passed))
-    failed=$((failed + job_failed))
-    open=$((open + job_open))
-  fi
-done
+run_jobs netlists_and_layouts flat_timing power hand_off_views
 
 summary

@@ -2,9 +2,9 @@
 # ============================================================================
 # lib.sh : result lines and counts for the check runners
 # ============================================================================
-# Sourced by test.sh and layout_checks.sh. A check whose name is a key of
-# signoff/pending and that misses prints OPEN and does not count as failed; a
-# pending key whose check passes is a stale row and fails.
+# Sourced by test.sh, layout_checks.sh and eco_checks.sh. A check whose name
+# is a key of signoff/pending and that misses prints OPEN and does not count
+# as failed; a pending key whose check passes is a stale row and fails.
 
 passed=0
 failed=0
@@ -66,6 +66,56 @@ misses() {
     echo "status $status, expected 1 with $items missed" >> "$out/$name.log"
     report "$name" 1 ""
   fi
+}
+
+# Passes when a check ends with status 1 and prints the text given.
+catches() {
+  local name=$1
+  local text=$2
+  shift 2
+  "$@" > "$out/$name.log" 2>&1
+  local status=$?
+  if [ "$status" -eq 1 ] && grep -qF -- "$text" "$out/$name.log"; then
+    report "$name" 0 " (seen to print $text)"
+  else
+    echo "status $status, expected 1 with $text" >> "$out/$name.log"
+    report "$name" 1 ""
+  fi
+}
+
+# Runs the functions named as jobs side by side, each with counts of its own
+# and its lines in a file, prints the lines job by job once all have ended
+# and adds up the counts. A job that ends without its closing count has
+# crashed, and counts as a failed check.
+run_jobs() {
+  local jobs=("$@")
+  local job counts job_passed job_failed job_open
+  local -A pids
+  for job in "${jobs[@]}"; do
+    (
+      passed=0
+      failed=0
+      open=0
+      "$job"
+      echo "job counts $passed $failed $open"
+    ) > "$out/job_$job.txt" 2>&1 &
+    pids[$job]=$!
+  done
+
+  for job in "${jobs[@]}"; do
+    wait "${pids[$job]}"
+    counts=$(grep '^job counts ' "$out/job_$job.txt" | tail -n 1)
+    grep -v '^job counts ' "$out/job_$job.txt"
+    if [ -z "$counts" ]; then
+      echo "FAIL job $job ended without its count (lines in $out/job_$job.txt)"
+      failed=$((failed + 1))
+    else
+      read -r _ _ job_passed job_failed job_open <<< "$counts"
+      passed=$((passed + job_passed))
+      failed=$((failed + job_failed))
+      open=$((open + job_open))
+    fi
+  done
 }
 
 summary() {

@@ -99,30 +99,28 @@ def late_leaf_clock(text):
     return text[:start] + f"{CLOCK_BRANCH_OHMS:g}" + text[net.end() + wire.end(1):]
 
 
-def drop_loaded_net(text):
-    """Removes the parasitics of the first net that a plainly named kit cell
-    drives into a load, which leaves the net ideal. Drivers with escaped
-    names have a fault of their own."""
+def drop_driven_net(text, driver_named, what):
+    """Removes the parasitics of the first net that a kit cell whose name
+    passes driver_named drives into a load, which leaves the net ideal."""
     names = dict(re.findall(r"(?m)^(\*\d+) (\S+)$", text[:text.index("\n*D_NET")]))
     for net in re.finditer(r"(?ms)^\*D_NET .*?^\*END\n\n?", text):
         driver = re.search(r"(?m)^\*I (\*\d+):\w+ O \*D \w+_ASAP7_75t_", net.group())
-        if (driver and re.fullmatch(r"\w+", names.get(driver.group(1), ""))
+        if (driver and driver_named(names.get(driver.group(1), ""))
                 and re.search(r"(?m)^\*I \S+ I ", net.group())):
             return text[:net.start()] + text[net.end():]
-    raise NotPlanted("no net from a plainly named kit cell to a load")
+    raise NotPlanted(f"no net from {what} to a load")
+
+
+def drop_loaded_net(text):
+    """Drops the net of a plainly named kit cell. Drivers with escaped names
+    have a fault of their own."""
+    return drop_driven_net(text, lambda name: re.fullmatch(r"\w+", name), "a plainly named kit cell")
 
 
 def drop_escaped_net(text):
-    """Removes the parasitics of the first net that a kit cell with an
-    escaped, indexed name (a register such as u_x.y[3]$_DFF_P_) drives into
-    a load."""
-    names = dict(re.findall(r"(?m)^(\*\d+) (\S+)$", text[:text.index("\n*D_NET")]))
-    for net in re.finditer(r"(?ms)^\*D_NET .*?^\*END\n\n?", text):
-        driver = re.search(r"(?m)^\*I (\*\d+):\w+ O \*D \w+_ASAP7_75t_", net.group())
-        if (driver and "\\[" in names.get(driver.group(1), "")
-                and re.search(r"(?m)^\*I \S+ I ", net.group())):
-            return text[:net.start()] + text[net.end():]
-    raise NotPlanted("no net from a kit cell with an escaped name to a load")
+    """Drops the net of a kit cell with an escaped, indexed name (a register
+    such as u_x.y[3]$_DFF_P_)."""
+    return drop_driven_net(text, lambda name: "\\[" in name, "a kit cell with an escaped name")
 
 
 # ----------------------------------------------------------------------------
