@@ -23,7 +23,9 @@ The figures below come from the layouts of commit ``2e7366f``, built by
 by the short names of the following table. Release 1.0 is commit
 ``2c52ee9``, whose flow and sign-off inputs are those of ``2e7366f``; its
 ``make signoff`` from a clean checkout and its release runs gave the same
-figures.
+figures. Release 1.1 is the top of release 1.0 with the metal-only change of
+section 13, which moved no cell, pin or supply: the figures of the other
+sections hold for it, and section 13 gives what the change altered.
 
 ==============  ==============================================================
 Run             What it is
@@ -88,7 +90,7 @@ north    ``rst_n``, ``scan_en``, the top's own        22     M5      over the we
 The counts of the west and east bands come from the floorplan stage
 (``pins: 556 fragment, 282 tag, 281 shaded, 266 drain``, flow), and the own
 checks found every pin on its planned edge (``port sides 1568 of 1568``). The
-exact place of each pin is in the top's LEF of section 12.
+exact place of each pin is in the top's LEF of section 15.
 
 3.2 Tracks
 ----------
@@ -421,7 +423,61 @@ top      22.788, 45.738 (west column)                  48.600, 76.410, 104.490,
                                                        132.570, 160.380
 =======  ============================================  ================================
 
-13. What was not checked
+13. Release 1.1: metal-only change eco1
+========================================
+
+Release 1.1 is the routed top of release 1.0 with the metal-only change
+``eco1``, and the slice of release 1.0. After reset the pass limit is 16, as
+after a configuration word of 0, where release 1.0 had 8 (*Translucency
+auto-sort unit interface*, section 3.2). A tile that starts before the first
+configuration word after reset is now cut after 16 passes, not 8, so
+``frag_pass_again`` stays high on the answers to passes 8 to 15 of such a
+tile where 1.0 ended it. Configuration words keep their meaning and timing.
+
+Nothing else changed at the ports. No port, pin, place, layer, outline or
+supply pin moved (sign-off check ``frozen``: ports, pins, pin order, outline,
+base layers, placement and clock tree equal to release 1.0's), and no cell
+was added, removed, moved or resized. The top's LEF is that of 1.0; its
+Liberty views and netlist are written again from the changed layout. The
+slice's layout, netlist and parasitics are those of 1.0; its Liberty views
+are written again from the same layout, with the gate inputs timed one by
+one as the sign-off times them, and read up to 16 ps less pessimistic than
+1.0's on some array ports.
+
+The change used one spare cell of the top, given in the following table with
+its place in um from the top's origin. It drives the data input of bit 3 of
+the pass limit register (``u_frag_input.pass_limit[3]``, at 39.798, 144.450)
+from a branch of the internal reset and the register's old next state.
+
+==========================  ======================  ====================  ============================
+Spare cell                  Master                  Place, orientation    Cluster
+==========================  ======================  ====================  ============================
+``spare_1_4_nor2x1_0``      ``NOR2x1_ASAP7_75t_R``  46.548, 132.840, N    ``spare_1_4``, west column at
+                                                                          45.738, 132.570
+==========================  ======================  ====================  ============================
+
+Five nets were routed again (``_26398_``, ``_26399_``,
+``eco1_u_frag_input_pass_limit_3``, ``net2984`` and ``spare_1_4_tied``), 62 um
+of wire more in all, with no router violation. The old inverter
+``_32521_`` of the register's input stays in place with its output open.
+
+The spare cells left are the following: in the top 359 logic cells (of 360:
+30 clusters of two each of ``INVx2``, ``BUFx2``, ``NAND2x1`` and ``NOR2x1``
+and one each of ``AOI21x1``, ``OAI21x1``, ``AOI22x1`` and ``OAI22x1``, less
+the one ``NOR2x1`` of cluster ``spare_1_4``), and in each slice all 480 logic
+cells of section 12. Every cluster keeps its ``TIELOx1`` tie cell.
+
+The changed top was signed off with its own configuration
+(``signoff/tasu_top_eco1.toml``), which holds the top's limits, modes,
+corners, arrays and power settings, the patched RTL and bench, and a
+``[frozen]`` check against the released top's routed layout. Its timing is
+that of release 1.0: setup at SS +31.4 ps and hold at FF +1.7 ps (from
+``shd_rgba[2]`` into the return buffer, as in 1.0), and the path into the
+changed register has +156.0 ps of setup at SS and +60.7 ps of hold at FF in
+the flow's timing. The figures of its release runs are in the run record
+``runs/release_1_1.rst``.
+
+14. What was not checked
 ========================
 
 The sign-off and the own checks leave the items of the following table open.
@@ -446,14 +502,17 @@ Power                        No glitch power, and array power from the kit view 
                              limits' estimate.
 ===========================  =================================================================
 
-14. Views and their rebuild
+15. Views and their rebuild
 ===========================
 
-``make handoff`` builds both levels through every stage that is out of date
-and collects the views in ``build/handoff/``, with a manifest that names each
-file and gives its checksum. ``make signoff`` also runs the own checks and both
-sign-off runs, which give the figures of this datasheet. The views are given
-in the following table.
+``make handoff`` builds both levels and the change ``eco1`` through every
+stage that is out of date and collects the views of release 1.1 in
+``build/handoff/``, with a manifest that names the release, the commit and
+each file with its checksum. ``make handoff-1.0`` collects those of release
+1.0 (the released top, and the slice's views as 1.0 wrote them) in
+``build/handoff_1_0/``. ``make signoff`` also runs the own checks of both
+releases and the sign-off runs of the slice, the released top and the changed
+top. The views are given in the following table.
 
 =====================================  ===================================================
 View                                   Content
@@ -464,12 +523,14 @@ top LEF                                outline and pins of sections 2 and 3
 top Liberty                            SS, TT and FF
 top netlist and SPEF                   the routed netlist and its extracted wires
 top SDC                                one file for each mode, ``func`` and ``shift``
-slice LEF, Liberty, GDS, netlist,      the slice's views, which the top reads
-SPEF
+slice LEF, Liberty, GDS, netlist,      the slice's views; release 1.1's Liberty times the
+SPEF                                   gate inputs one by one, and the top's flow reads
+                                       those of release 1.0
 pin alignment report                   the chain pins of neighbouring slices on one track
 manifest                               every file of the folder with its checksum
 =====================================  ===================================================
 
 A view is rebuilt by running ``make handoff`` again after a change of its
 sources, which reruns the stages from the first one that is out of date. One
-stage is run with ``make STAGE-LEVEL``, for example ``make views-top``.
+stage is run with ``make STAGE-LEVEL``, for example ``make views-top``, and
+the change with ``make eco1``, which builds the released top first.

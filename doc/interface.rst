@@ -153,7 +153,8 @@ The pass limit of a tile is the one that applied when the tile's first quad
 was transferred. A configuration word is held pending and takes effect at
 the first quad of the next tile, so a word in the middle of a tile changes
 nothing in that tile. A later configuration word replaces a pending one. The
-limit is 8 after reset.
+limit is 16 after reset, as after a configuration word of 0. Release 1.0 had
+a limit of 8 after reset, and release 1.1 changed it.
 
 3.3 Readiness
 -------------
@@ -313,7 +314,7 @@ low, and edge ``r`` the first edge after it at which it is sampled high.
   earliest, so the first fragment word can be transferred at edge ``r + 3``.
   The eight shaded-return credits follow from edge ``r + 2``.
 
-After reset both tile buffers are free, the pass limit is 8, no configuration
+After reset both tile buffers are free, the pass limit is 16, no configuration
 word is pending and the tag credit count is zero. A reset discards every tile
 in flight, and no word of such a tile leaves afterwards.
 

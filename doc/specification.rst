@@ -199,7 +199,11 @@ derives the bound.
 A configuration word on the fragment port carries a pass limit of 4 bits,
 where 0 stands for 16. The word is held pending and is loaded into the limit
 at the first quad of the next tile. A later configuration word replaces a
-pending one. The limit register resets to 8 (``PASS_LIMIT_RESET``).
+pending one. The limit register resets to 0, which stands for 16
+(``PASS_LIMIT_RESET``), so that a unit that peels tiles before its first
+configuration word cuts a tile at the most passes that it supports. Release
+1.0 reset the limit to 8. Release 1.1 changed it by the metal-only change
+``eco1`` of the released top (section 13), and the slice is unchanged.
 
 3. Slice
 ========
@@ -936,3 +940,35 @@ The largest difference is the blend, 58% of the slice, whose eight
 multiply-adds take 10,137 cells. The flip-flops that synthesis may use have an inverting
 output only, so nearly every register also drives an inverter (5,938 against
 5,270 flip-flops in the slice).
+
+13. Metal-only change eco1
+==========================
+
+Release 1.1 changes one function of release 1.0: the pass limit after reset
+is 16 instead of 8 (section 2.7). The released RTL in ``rtl/`` keeps 8, so
+that make still rebuilds both levels of release 1.0. The change is the patch
+``eco/eco1_rtl.patch`` (``PASS_LIMIT_RESET`` from 8 to 16), and the bench,
+model and vector changes that go with it are the patch
+``eco/eco1_bench.patch``. make applies both to a copy of the sources in
+``build/eco1/src``.
+
+The released top is kept exactly: every cell keeps its master, place and
+orientation, and only metal changes. The patched copy is synthesized as the
+top was, and ``flow/eco_patch.py`` compares the next state of every register
+of the two synthesis netlists on random inputs. Only bit 3 of the limit
+register (``u_frag_input.pass_limit[3]``) changes: reset now clears it,
+where it set it before, since the 4-bit register holds 0 for a limit of 16.
+The script then searches the nets within 30 um of that flop for a patch of
+one or two spare gates that gives the patched next state, checks the chosen
+patch on every row of the truth table of its cone's leaves, and takes the
+cells from the nearest spare cluster that holds them.
+
+The patch is one spare ``NOR2x1`` of cluster ``spare_1_4`` in the top's west
+column, whose inputs take a buffered branch of the top's internal
+synchronous reset (from the register ``u_reset.reset``) and the old next
+state ahead of its inverter, and whose output drives the flop's data input. The old inverter stays in
+place with its output open. ``flow/eco_change.tcl`` makes these connections
+on the released top's routed database, routes only the five nets whose pins
+change, and extracts the result. The figures of the change are in
+``runs/eco1.rst`` and in the document *Translucency auto-sort unit
+integration datasheet*, section 13. The slice is not changed.

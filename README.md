@@ -96,11 +96,13 @@ Open points and known weaknesses:
 
 ## Hand-off
 
-`make handoff` builds both levels to GDS and writes `build/handoff/`: the top's merged GDS, LEF, Liberty at SS,
-TT and FF, netlist, SPEF and the constraints of each mode for integration, the slice's LEF, Liberty, GDS,
-netlist and SPEF, the chain pin report, and a `MANIFEST` with the checksum of every file and the commit. The
-arrays have no layout in the kit and stay empty cells in the GDS. [doc/integration.rst](doc/integration.rst)
-describes the views and what integration must provide.
+`make handoff` builds both levels and `eco1` to GDS and writes release 1.1 to `build/handoff/`: the changed
+top's merged GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of each mode for
+integration, the slice's LEF, Liberty (timed input by input), GDS, netlist and SPEF, the chain pin report, and
+a `MANIFEST` that names the release and the commit and gives the checksum of every file. `make handoff-1.0`
+writes release 1.0 to `build/handoff_1_0/` alike. The arrays have no layout in the kit and stay empty cells in
+the GDS. [doc/integration.rst](doc/integration.rst) describes the views, the change and what integration must
+provide.
 
 ## Building and testing
 
@@ -109,15 +111,20 @@ The test command is
     make test
 
 It runs the reference model's self-test, checks the committed vectors against their generator, runs every
-testbench run on the RTL in the team simulator and the four-state reset check, and ends with a line
-`N passed, N failed`. `.ci/run` calls it beside the flow at full size, then the sign-off on the layouts beside
-the layout checks.
+testbench run on the RTL in the team simulator and the four-state reset check, then builds the patched copy of
+`eco1`, runs the patched model's self-test and every run of the patched bench on it, sees the run
+`resetlimit` fail on the released RTL, and ends with a line `N passed, N failed`. `.ci/run` calls it beside
+the flow at full size, then the sign-off on the layouts beside the layout checks.
 
 Each flow stage is a make target `STAGE-LEVEL`, for example `make route-slice` or `make gds-top`, and runs the
 stages before it that are out of date. The stages are synth, floorplan, scan, pdn, place, repair, detail, cts,
-groute, droute, route, gds, image and views. `make checks` runs the project's own checks
-(`scripts/layout_checks.sh`, four jobs side by side at 12 threads in all), and `make signoff` rebuilds both levels, runs those checks and then the sign-off
-command on the slice and on the top.
+groute, droute, route, gds, image, views and views-1.1. `make eco1` builds the released top and then its
+metal-only change in `build/eco1`: the patched copy of the sources, its synthesis, the patch onto spare cells,
+the changed routed database, its GDS, picture and views. `make equiv-eco1` proves the changed netlist equal to
+the patched RTL. `make checks` runs the project's own checks of both releases (`scripts/layout_checks.sh`,
+four jobs side by side at 12 threads in all, then `scripts/eco_checks.sh eco1`, five jobs at 14 threads), and
+`make signoff` rebuilds every level, the change included, runs those checks and then the sign-off command on
+the slice, the released top and the changed top.
 
 The project needs the machine's `signoff` command (the sign-off), the team's synthesis, layout, simulation and
 equivalence tools (named, with their versions and the step each runs, in [tools/README.rst](tools/README.rst)),
@@ -131,9 +138,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Build results go to `build/`, which is ne
 | `rtl/` | SystemVerilog of both levels, one module per file, and the package `tasu_pkg` |
 | `models/` | simulation models of the SRAM macro and the kit's clock gate cell |
 | `tb/`, `tests/` | the top-level testbench and its bound checks, the vector generator with its vectors in `tests/cases/`, own benches and planted faults |
+| `eco/` | the patches of the metal-only change `eco1`: RTL, and model, bench and vectors |
 | `model/` | the bit-exact reference model |
 | `constraints/` | SDC of each level and mode |
-| `flow/` | floorplan, power grid, placement, spare cells, clock tree, routing, ECO, GDS, array view and hand-off scripts |
+| `flow/` | floorplan, power grid, placement, spare cells, clock tree, routing, routed repair, metal-only change, GDS, array view and hand-off scripts |
 | `scripts/` | the project's own checks |
 | `tools/` | everything that names the team's tools |
 | `signoff/`, `designs/` | sign-off configurations, the locked limits and the pending list |
