@@ -139,11 +139,13 @@ flat_timing_late_leaf_shift     1       ``shift hold WNS at ff             -``
 idle_power_busy_idle            1       ``idle to load ratio               100.0%``
 ==============================  ======  ==========================================
 
-The equivalence faults end with exit status 2 (no answer) at both levels,
-with the check's ``FAIL`` line printed; the project's equivalence check
-passes only on exit 0. The sign-off's copies of the project left out 147
-(slice) and 145 (top) built files of over 1 MB that no fault names under
-``needs``.
+The equivalence faults end with exit status 2 at both levels, with the
+check's ``FAIL`` line printed; the project's equivalence check passes only
+on exit 0. Correction made at release 1.1: the 2 is make's status on the
+failed recipe, not the equivalence tool's "no answer"; the check under it
+had ended 1 on a proved difference (``release_1_1.rst``, section 4). The
+sign-off's copies of the project left out 147 (slice) and 145 (top) built
+files of over 1 MB that no fault names under ``needs``.
 
 4. Not checked
 ==============

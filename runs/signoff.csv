@@ -40,3 +40,24 @@ tasu_top,setup_slack_ns,0.03141
 tasu_top,synth_cells,11078
 tasu_top,timed_endpoints,57092
 tasu_top,wire_length_um,364562
+tasu_top_eco1,bench_blend_lanes,2
+tasu_top_eco1,bench_blend_rate_pct,99.07
+tasu_top_eco1,bench_cycles,24489
+tasu_top_eco1,bench_frag_rate_pct,99.69
+tasu_top_eco1,bench_idle_end_ns,17484.8
+tasu_top_eco1,bench_idle_start_ns,16753.7
+tasu_top_eco1,bench_load_end_ns,14428.2
+tasu_top_eco1,bench_load_start_ns,1156.32
+tasu_top_eco1,blend_rate_of_target_pct,99.07
+tasu_top_eco1,cell_area_um2,3154.75
+tasu_top_eco1,core_area_um2,106608
+tasu_top_eco1,die_area_um2,109758
+tasu_top_eco1,excepted_endpoints,0
+tasu_top_eco1,exceptions,2
+tasu_top_eco1,hold_slack_ns,0.001651
+tasu_top_eco1,period_ns,0.714
+tasu_top_eco1,power_mw,512.042
+tasu_top_eco1,setup_slack_ns,0.031411
+tasu_top_eco1,synth_cells,11021
+tasu_top_eco1,timed_endpoints,57092
+tasu_top_eco1,wire_length_um,364624
