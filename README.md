@@ -6,36 +6,66 @@ drains the resolved samples. It is built on ASAP7 for 1.40 GHz (714 ps) at SS, 0
 identical logic-only slice partitions (`tasu_slice`, instances `u_slice0` to `u_slice7`) in one row and a top
 level (`tasu_top`) that holds the port logic, the pass controller and 40 SRAM macros.
 
-![Routed top level](runs/images/top_routed.png)
+![Routed top level of release 1.1, with the change eco1](runs/images/top_eco1_routed.png)
 
-Version 1.0 is released from commit `2c52ee9`: one `make signoff` from a clean checkout of that commit ended
-`SIGNOFF PASS` at both levels with the project's own checks passing, and `signoff run --release` then ended
-`SIGNOFF PASS` at the slice and at the top ([runs/release_1_0.rst](runs/release_1_0.rst)). Chip integration
-takes the views that `make handoff` writes to `build/handoff/`, described in
-[doc/integration.rst](doc/integration.rst).
+Release 1.1 is commit `9bf58c1`: the routed top of release 1.0 with the metal-only change `eco1`, which sets
+the pass limit after reset to 16 instead of 8, and the slice of release 1.0. One `make signoff` from a clean
+checkout of that commit ended `SIGNOFF PASS` for `tasu_slice`, `tasu_top` (the released top) and
+`tasu_top_eco1` (the changed top), with the project's own checks of both releases passing, and
+`signoff run --release` then ended `SIGNOFF PASS` on the slice; its run on the changed top had not ended
+when this was written ([runs/release_1_1.rst](runs/release_1_1.rst)). Release 1.0 is commit `2c52ee9`
+([runs/release_1_0.rst](runs/release_1_0.rst)); make still rebuilds it, and `make handoff-1.0` gathers its
+views. Chip integration takes the views of release 1.1 that `make handoff` writes to `build/handoff/`,
+described in [doc/integration.rst](doc/integration.rst).
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and their rules are in
 [doc/interface.rst](doc/interface.rst), what chip integration needs is in
 [doc/integration.rst](doc/integration.rst), and the reviews are in [doc/design_review.rst](doc/design_review.rst).
 
+## What changed from release 1.0
+
+- Function: after reset the pass limit of a tile is 16, as after a configuration word of 0; release 1.0 had 8.
+  Configuration words keep their meaning and timing. Nothing else changed at the ports (specification section
+  13, interface section 3.2, integration section 13).
+- Layout: the change is one spare `NOR2x1` of the top (`spare_1_4_nor2x1_0`, at 46.548, 132.840 um) on the
+  data input of bit 3 of the pass limit register, and five nets routed again, with no router violation. No cell
+  was added, removed, moved or resized, and the sign-off's `[frozen]` check finds ports, pins, pin order,
+  outline, base layers, placement and clock tree equal to the released top's. 359 of the top's 360 spare logic
+  cells are left ([runs/eco1.rst](runs/eco1.rst)).
+- Sources: the released RTL, constraints and layout scripts are unchanged. The change and the bench, model and
+  vectors that go with it are the patches `eco/eco1_rtl.patch` and `eco/eco1_bench.patch`, which make applies
+  to a copy in `build/eco1/src`. The new bench run `resetlimit` fails on the released RTL and netlist and
+  passes on the patched RTL and the changed netlist.
+- Views: the top's Liberty views and netlist are those of the changed layout. The slice's Liberty views of
+  release 1.1 are written from the same layout with the layout tool timing a gate's inputs one by one, as the
+  sign-off does; those of 1.0 read up to 16 ps more pessimistic than the slice's own layout on some array
+  ports.
+- Checks: the flat timing check now finds unextracted nets whose drivers have escaped names; the planted
+  equivalence faults are proved different, with the differing point (`NOT-EQUIVALENT at drn_rgba[0]` at the
+  top, `drn_out_word[0]` at the slice); the slice's views are checked in `make checks`; and
+  `scripts/eco_checks.sh` runs the own checks on the changed top with the unchanged slices.
+
 ## Targets and results
 
-The table gives each target of the specification against the result of the release runs on commit `2c52ee9`
-(`make signoff` from a clean checkout, which rebuilds both levels, runs the project's own checks and then the
-sign-off at each level with `--record`, and then `signoff run --release` at each level). The same figures came
-from the same run on commit `2e7366f`, whose flow and sign-off inputs are those of `2c52ee9`. Run records are in [runs/](runs/), the figures of the sign-off in
-[runs/signoff.csv](runs/signoff.csv) and one table of all runs in [runs/runs.csv](runs/runs.csv).
+The table gives each target of the specification against the results of release 1.1 on commit `9bf58c1`:
+`make signoff` from a clean checkout, which rebuilds every level and the change, runs the project's own checks
+of both releases and then the sign-off of the slice, the released top and the changed top with `--record`,
+and then `signoff run --release` on the slice and the changed top. "Top" is the changed top `tasu_top_eco1`
+with the unchanged slices; the released top's figures are the same where the table gives one figure. Run
+records are in [runs/](runs/), the figures of the sign-off in [runs/signoff.csv](runs/signoff.csv) and one
+table of all runs in [runs/runs.csv](runs/runs.csv).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, setup (slice, top) | 714 ps, slack >= 0 | +15.0 ps, +31.4 ps | sign-off, slack |
 | Hold at FF (slice, top) | slack >= 0 | +7.3 ps, +1.7 ps | sign-off, slack |
-| Array paths at SS (write, read) and FF (hold into, out of) | slack >= 0 | +80.6, +95.3, +20.9, +106.0 ps | top sign-off, timing reports |
-| Flat timing across the hierarchy, func | slack >= 0 | setup +11.1 ps (SS), hold +5.5 ps (FF) | `scripts/flat_timing.tcl` |
-| Flat timing across the hierarchy, shift | slack >= 0 | hold +5.5 ps (FF) | `scripts/flat_timing.tcl` |
+| Changed register's paths (setup at SS, hold at FF) | slack >= 0 | +156.0 ps, +60.7 ps (released +204.3, +39.0) | flow, `12_eco.eco_paths.rpt` |
+| Array paths at SS (write, read) and FF (hold into, out of) | slack >= 0 | +80.6, +95.3, +20.9, +106.0 ps (released top; the change touched no array net) | top sign-off of release 1.0, timing reports |
+| Flat timing across the hierarchy, func | slack >= 0 | setup +11.1 ps (SS), hold +5.5 ps (FF) | `scripts/flat_timing.tcl` in `scripts/eco_checks.sh` |
+| Flat timing across the hierarchy, shift | slack >= 0 | hold +5.5 ps (FF) | `scripts/flat_timing.tcl` in `scripts/eco_checks.sh` |
 | Skew between neighbours | 120 ps (plan 40) | 19.6 ps over 11,675 pairs | `scripts/flat_timing.tcl` |
 | Port register skew (slice, top) | 35.7 ps | 5.7 ps, 10.6 ps | sign-off, clocks |
-| Array clock lead, FF and SS | FF at least 30 ps, SS 40 to 90 ps | FF 34.8 ps, SS 63.9 to 71.7 ps | `scripts/flow_gate.py top` |
+| Array clock lead, FF and SS | FF at least 30 ps, SS 40 to 90 ps | FF 34.8 ps, SS 63.9 to 71.7 ps | `scripts/flow_gate.py top` (clock tree unchanged) |
 | Hold cells, share of cell area | under 7% | slice 4.47%, top 4.01%, all 4.44% | `scripts/cell_mix.tcl` |
 | SLVT cells | at most 25% | slice 0.00%, top 0.16%, all 0.01% | `scripts/cell_mix.tcl` |
 | Static IR drop (slice share 1.0%) | 1.0% | 0.43% | slice sign-off, ir |
@@ -45,54 +75,74 @@ from the same run on commit `2e7366f`, whose flow and sign-off inputs are those 
 | `frag_rate_pct` | at least 99 | 99.69 | bench, test=workload |
 | `blend_rate_pct` x 2 / `BLEND_LANES` | at least 99 | 99.07 (2 lanes) | bench, test=workload |
 | Pass answer after the last quad | 22 cycles | 17 cycles | bench assertion, every run |
-| Cells, slice / top / all (synthesized) | corrected plan 26,400 / 11,000 / 222,000 | 26,419 / 11,078 / 222,430 | sign-off, size |
+| Pass limit after reset | 16 (1.0: 8) | 16 (register 0, known) on the patched RTL and the changed netlist; 8 on the released ones | `tools/reset_xcheck.sh`, run `resetlimit` |
+| Cells, slice / top / all (synthesized) | corrected plan 26,400 / 11,000 / 222,000 | 26,419 / 11,021 (released top 11,078) / 222,373 | sign-off, size |
 | Slice die, top die | frozen, at most 6,915 and 109,760 um2 | 6,914.8 and 109,757.9 um2 | sign-off, goals |
-| Slice starting utilization | 62% | 62.0% | `scripts/check_floorplan.tcl` |
+| Metal-only change: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; the 5 of the patch | 0, 0, 0, 0; 5 | changed top's sign-off, frozen and goals |
+| Ports, pins, pin order, outline, base layers, placement, clock tree | as released | 0 changes | changed top's sign-off, frozen |
+| Spare cells left (slice, top) | reported | 480 of 480 logic cells a slice, 359 of 360 | `build/eco1/reports/eco_patch.rpt` |
 | Final utilization, slice / top (blocks and arrays counted) | reported | 74.6% / 65.6% | sign-off, placement |
-| Spare cells, share of cell area (slice, top) | about 1% | 1.15%, 1.33% | `reports/5_place.spares.rpt` |
 | Control outputs unknown after reset (four states) | none | none in 852 cycles, 3 passes | `tools/reset_xcheck.sh` |
 | Chain pins on the neighbour's track and layer | all | 9,702 of 9,702 | `scripts/pin_alignment.tcl` |
 | Scan chains, registers a chain | at most 600 | slice 10 x 527, top level 90 (10 of its own), at most 527 | `tools/scan_flush.sh` |
-| Mutants caught (top, slice) | 26 of 30, 14 of 20 | 28/30 and 19/20, 30/30 and 18/20 | sign-off, mutants |
-| Coverage, lines and branches | 90% | 99.75%, 99.68% | top sign-off, coverage |
-| Equivalence of the routed netlists | proved | both levels | `make equiv-slice`, `make equiv-top` |
-| Router violations, overflow | none | 0 and 0 at both levels | `scripts/flow_gate.py`, route stage |
+| Mutants caught (top, slice) | 26 of 30, 14 of 20 | 28/30 and 19/20 (both tops), 30/30 and 18/20 | sign-off, mutants |
+| Coverage, lines and branches | 90% | 99.75%, 99.68% | changed top's sign-off, coverage |
+| Equivalence of the routed netlists | proved | both levels, and the changed top with the patched RTL | `make equiv-slice`, `make equiv-top`, `make equiv-eco1` |
+| Router violations, overflow | none | 0 and 0 at both levels; 0 in the change | `scripts/flow_gate.py`, route stage, `12_eco` |
 
 ## Status
 
-The RTL is frozen at commit `cdb920f`, apart from the simulation-only qualifier of its assertions. The
-slice's core (51.084 x 127.710 um in a die of 53.244 x 129.87 um) and the top's die (523.854 x 209.52 um)
-are frozen settings of the floorplan. Both levels end `SIGNOFF PASS` (slice 27 checks, top 29) in one
-`make signoff` from a clean checkout of commit `2c52ee9` (54 minutes on 8 cores), and the project's own checks end
-`41 passed, 0 failed`; the figures that it recorded equal those committed in [runs/signoff.csv](runs/signoff.csv).
-`signoff run --release` on the same build then ended `SIGNOFF PASS` at the slice (29 checks, with 8 planted
-faults of the own checks caught) and at the top (31 checks, with 14 caught). The same `make signoff` on commit `2e7366f` had
-ended alike. [signoff/pending](signoff/pending) is empty.
-CI (`.ci/run`) passed in 23.6 minutes on a clean checkout of commit `2c52ee9`, within the aim of 30, with the
-project's own checks run as four jobs side by side (12 minutes, against 27 one by one). The run records are
-[runs/release_1_0.rst](runs/release_1_0.rst), [runs/array_timing_closure.rst](runs/array_timing_closure.rst)
-and those before it.
+The RTL in `rtl/` is that of release 1.0, frozen at commit `cdb920f` apart from the simulation-only qualifier
+of its assertions; release 1.1's function change stands in `eco/`. The slice's core (51.084 x 127.710 um in a
+die of 53.244 x 129.87 um) and the top's die (523.854 x 209.52 um) are frozen settings of the floorplan, and
+the changed top keeps the released top's layout but for metal. One `make signoff` from a clean checkout of
+commit `9bf58c1` (177 minutes, its sign-off runs at 8 cores, beside the CI runs and the release runs) ended `SIGNOFF PASS` for `tasu_slice` (27 checks), `tasu_top`
+(29) and `tasu_top_eco1` (30); the own checks of both releases ended `46 passed, 0 failed`
+(`scripts/layout_checks.sh`) and `31 passed, 0 failed` (`scripts/eco_checks.sh eco1`). `signoff run
+--release` on the same build then ended `SIGNOFF PASS` on the slice (29 checks, with 9 planted faults of the own checks caught) and its run on the changed top
+had not ended when this was written. [signoff/pending](signoff/pending) is empty. CI (`.ci/run`) passed on clean checkouts of `04259ef` (58.9 minutes) and `601ae7d`, whose `.ci/run` moves
+the changed top's mutant runs out of CI (50.0 minutes); both ran beside the release build, so they do not
+show the aim of 30 minutes met on an idle machine, and the second's first part took 16.8 minutes against 28.2. The run records are
+[runs/release_1_1.rst](runs/release_1_1.rst), [runs/eco1.rst](runs/eco1.rst),
+[runs/release_1_0.rst](runs/release_1_0.rst) and those before them.
+
+Closed in release 1.1: the function change, made in metal only and signed off; the flat timing check's list of
+nets without parasitics, which passed over a net whose driver has an escaped name (its planted fault now
+fails it); the slice's timing views, whose pessimism came from the layout tool timing the inputs of a gate that
+carry one signal as switching together, and which are now written with inputs timed one by one and checked in
+`make checks` within 1% or 0.5 ps at SS, TT and FF (worst 0.74 ps); and the planted equivalence faults, which
+are now proved different with their point. `runs/release_1_0.rst` says that the equivalence faults of 1.0
+ended with exit status 2 (no answer): 2 was make's status on the failed recipe, and the equivalence check
+under it had ended 1 on a proved difference, as the same fault shows in this release. `scripts/bump_sources.py
+--update` now writes, since `[power]` is the last table of `signoff/tasu_top.common.toml`.
 
 Open points and known weaknesses:
 
-- Five mutants survive the sign-off's draw (top 7, 20 and 106, slice 95 and 101), above the bars. Each changes
-  only state that no port shows. Checks of the rules of interface sections 9.5, 9.6 and 10.1, bound into the
-  design from `tb/tasu_checks.sv`, catch all five in `make test`, but the sign-off's bench may not reach inside
-  the design and its mutant runs simulate a netlist without the register names, so the draw does not count
-  them ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
+- The slice's views of release 1.0 stay as 1.0 wrote them, because the released top's flow reads them and
+  must rebuild unchanged. Against the slice's own layout they read up to 16.2 ps more pessimistic at SS on
+  some array read-data inputs (hold of `kt_rdata[29]`), 11.1 ps at TT and 8.1 ps at FF
+  (`scripts/check_views_lib.tcl slice CORNER build/slice/views/tasu_slice.CORNER.lib`, which misses at each
+  corner); `make checks` checks the views of release 1.1.
+- Three mutants survive the sign-off's draw at both tops (7, 20 and 106) and two at the slice (95 and 101),
+  above the bars. Each changes only state that no port shows. Checks of the rules of interface sections 9.5,
+  9.6 and 10.1, bound into the design from `tb/tasu_checks.sv`, catch all five in `make test`, but the
+  sign-off's bench may not reach inside the design and its mutant runs simulate a netlist without the register
+  names, so the draw does not count them ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)).
 - The array views at SS and FF are scaled from the kit's typical view by the corner ratios of two kit cells
   (specification, section 5), and every array figure is an estimate. The static drop counts each array at
   10.7 mW (the kit view's 7.7 mW and the 3 mW of the limits).
 - Hold at FF is thin at the top's shading-return input: +1.7 ps from `shd_rgba` into the return buffer, a
-  port path whose registers are clocked up to 32 ps after the mean arrival that its budget counts from.
-- The sign-off's DRC deck ran on 223 of the top's 1,113 windows and 36 of the slice's 78, and ASAP7 has no LVS
-  deck: the sign-off traced the GDS's metal and vias to the cells' pins.
-- The slice's timing views are pessimistic against the slice's own layout by up to 16 ps on some array
-  ports (`scripts/check_views_lib.tcl slice SS`); only the top's views are checked in `make checks`.
-- The routed timing repair of the ECO stage has not had a miss to repair at either level.
-- The flat timing check's list of nets without parasitics passed over a net whose driver has an escaped name,
-  found while planting a fault; `scripts/bump_sources.py --update` refuses to write while `[power]` is not the
-  last table of the top's configuration, and writes nothing.
+  port path whose registers are clocked up to 32 ps after the mean arrival that its budget counts from. The
+  change kept it.
+- The sign-off's DRC deck ran on sampled windows of 10 um, and ASAP7 has no LVS deck: the sign-off traced the
+  GDS's metal and vias to the cells' pins.
+- The search for the changed registers compares the two synthesis netlists on 1,024 random input words; the
+  proof that the changed top does what the patched RTL says is the equivalence check of its routed netlist.
+  The old inverter of the changed register stays in the layout with its output open.
+- The sign-off's bench takes twelve runs at most, so in `designs/tasu_top_eco1.json` the run `resetlimit`,
+  which goes on with the tiles of `passlimit`, stands in place of `passlimit`. The changed top's mutant runs
+  are not in CI (nine minutes); `make signoff` runs them.
+- The routed timing repair of the flow's ECO stage (11_eco) has not had a miss to repair at either level.
 
 ## Hand-off
 
