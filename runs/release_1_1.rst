@@ -63,7 +63,8 @@ CI (``.ci/run``), clean checkout      ``601ae7d``  50.0 min  exit 0; function ch
                                                              (``46 passed, 0 failed``)
 ``signoff run`` slice ``--release``   ``9bf58c1``  42.7 min  ``SIGNOFF PASS tasu_slice: 29 passed``; faults 9 of
                                                              9, record 22 of 22
-``signoff run`` eco1 ``--release``    ``9bf58c1``  none      not ended within the session
+``signoff run`` eco1 ``--release``    ``9bf58c1``  58.2 min  ``SIGNOFF PASS tasu_top_eco1: 32 passed``;
+                                                             faults 7 of 7, record 23 of 23
 ====================================  ===========  ========  ======================================================
 
 The ``make signoff`` rebuilt both levels and the change from synthesis to
@@ -116,7 +117,17 @@ Changed top (``make signoff``)::
     SIGNOFF PASS tasu_top_eco1: 30 passed; not applicable: antenna,
       rebuilt, faults, record
 
-The changed top's release run had not ended when this record was written.
+Changed top (release run), its faults::
+
+    reset_xcheck_released_netlist    the command exited with 1 and printed 'BENCH FAIL reset_xcheck idle'
+    scan_flush_tied_enable           the command exited with 1 and printed 'BENCH FAIL scan_flush chain'
+    pin_alignment_raised_slice       the command exited with 1 and printed 'u_slice3 to u_slice4 frag: '
+    cell_mix_slvt                    the command exited with 1 and printed 'top SLVT cells: '
+    equiv_released_netlist           the command exited with 2 and printed 'NOT-EQUIVALENT at '
+    flat_timing_unextracted_net      the command exited with 1 and printed 'loaded nets without parasitics: '
+    neighbour_skew_late_slice        the command exited with 1 and printed 'worst neighbour skew: '
+    PASS  record       23 of 23 items passed
+    SIGNOFF PASS tasu_top_eco1: 32 passed
 
 4. Weaknesses of release 1.0 fixed here
 =======================================

@@ -53,3 +53,4 @@ slice_signoff_clean_checkout,slice,signoff,15.0,0,7.3,,0,4823.5,9bf58c1
 top_signoff_clean_checkout,top,signoff,31.4,0,1.7,,0,3154.7,9bf58c1
 top_eco1_signoff_clean_checkout,top,signoff,31.4,0,1.7,,0,3154.7,9bf58c1
 slice_signoff_release_1_1,slice,signoff,15.0,0,7.3,,0,4823.5,9bf58c1
+top_eco1_signoff_release_1_1,top,signoff,31.4,0,1.7,,0,3154.7,9bf58c1

@@ -12,8 +12,8 @@ Release 1.1 is commit `9bf58c1`: the routed top of release 1.0 with the metal-on
 the pass limit after reset to 16 instead of 8, and the slice of release 1.0. One `make signoff` from a clean
 checkout of that commit ended `SIGNOFF PASS` for `tasu_slice`, `tasu_top` (the released top) and
 `tasu_top_eco1` (the changed top), with the project's own checks of both releases passing, and
-`signoff run --release` then ended `SIGNOFF PASS` on the slice; its run on the changed top had not ended
-when this was written ([runs/release_1_1.rst](runs/release_1_1.rst)). Release 1.0 is commit `2c52ee9`
+`signoff run --release` then ended `SIGNOFF PASS` on the slice and on the changed top
+([runs/release_1_1.rst](runs/release_1_1.rst)). Release 1.0 is commit `2c52ee9`
 ([runs/release_1_0.rst](runs/release_1_0.rst)); make still rebuilds it, and `make handoff-1.0` gathers its
 views. Chip integration takes the views of release 1.1 that `make handoff` writes to `build/handoff/`,
 described in [doc/integration.rst](doc/integration.rst).
@@ -99,8 +99,8 @@ the changed top keeps the released top's layout but for metal. One `make signoff
 commit `9bf58c1` (177 minutes, its sign-off runs at 8 cores, beside the CI runs and the release runs) ended `SIGNOFF PASS` for `tasu_slice` (27 checks), `tasu_top`
 (29) and `tasu_top_eco1` (30); the own checks of both releases ended `46 passed, 0 failed`
 (`scripts/layout_checks.sh`) and `31 passed, 0 failed` (`scripts/eco_checks.sh eco1`). `signoff run
---release` on the same build then ended `SIGNOFF PASS` on the slice (29 checks, with 9 planted faults of the own checks caught) and its run on the changed top
-had not ended when this was written. [signoff/pending](signoff/pending) is empty. CI (`.ci/run`) passed on clean checkouts of `04259ef` (58.9 minutes) and `601ae7d`, whose `.ci/run` moves
+--release` on the same build then ended `SIGNOFF PASS` on the slice (29 checks, with 9 planted faults of the own checks caught) and on the changed top
+(32 checks, with 7 planted faults of the own checks caught). [signoff/pending](signoff/pending) is empty. CI (`.ci/run`) passed on clean checkouts of `04259ef` (58.9 minutes) and `601ae7d`, whose `.ci/run` moves
 the changed top's mutant runs out of CI (50.0 minutes); both ran beside the release build, so they do not
 show the aim of 30 minutes met on an idle machine, and the second's first part took 16.8 minutes against 28.2. The run records are
 [runs/release_1_1.rst](runs/release_1_1.rst), [runs/eco1.rst](runs/eco1.rst),
