@@ -3,19 +3,23 @@
 # ============================================================================
 # make STAGE-LEVEL runs one stage and those before it that are out of date,
 # for example make place-slice or make synth-top. LANES=1 builds the slice
-# with one blend lane from a copy of the package, in its own folder.
+# with one blend lane from a copy of the package, in its own folder. The
+# levels of the 1.50 GHz grade are slice_1500 and top_1500, as in
+# make route-top_1500, and build in build/slice_1500 and build/top_1500.
 
 include tools/tools.mk
 
 LEVELS := slice top
+GRADES := 1500
+GRADE_LEVELS := $(foreach grade,$(GRADES),$(addsuffix _$(grade),$(LEVELS)))
 STAGES := synth floorplan scan pdn place repair detail cts groute droute route gds image views views-1.1
 
-.PHONY: all help $(foreach level,$(LEVELS),$(addsuffix -$(level),$(STAGES)))
+.PHONY: all help $(foreach level,$(LEVELS) $(GRADE_LEVELS),$(addsuffix -$(level),$(STAGES)))
 
 all: handoff
 
 help:
-	@echo "targets: STAGE-LEVEL, STAGE in $(STAGES), LEVEL in $(LEVELS)"
+	@echo "targets: STAGE-LEVEL, STAGE in $(STAGES), LEVEL in $(LEVELS) $(GRADE_LEVELS)"
 	@echo "         test, handoff, checks, signoff, equiv-LEVEL, equiv-LEVEL-fault"
 
 # make eco1 builds the released top and then its metal-only change, in
@@ -36,6 +40,11 @@ $(addsuffix -slice,$(STAGES)):
 
 $(addsuffix -top,$(STAGES)):
 	@$(MAKE) --no-print-directory LEVEL=top $(@:-top=)
+
+# STAGE-LEVEL_GRADE
+$(foreach level,$(GRADE_LEVELS),$(addsuffix -$(level),$(STAGES))):
+	@$(MAKE) --no-print-directory LEVEL=$(firstword $(subst _, ,$(lastword $(subst -, ,$@)))) \
+	  GRADE=$(lastword $(subst _, ,$@)) $(patsubst %-$(lastword $(subst -, ,$@)),%,$@)
 
 ifneq ($(LEVEL),)
 
@@ -64,13 +73,22 @@ ARRAY_FAST_LIB := $(ARRAY_VIEWS)/fakeregfile_128x64.FF.lib
 # ----------------------------------------------------------------------------
 # Level
 # ----------------------------------------------------------------------------
+# A grade builds the level at another clock in build/LEVEL_GRADE, from its
+# own constraints and the settings of flow/tasu_LEVEL_GRADE.mk on top of the
+# level's. Its slices are those of the same grade.
 export DESIGN_NAME := tasu_$(LEVEL)
-include flow/$(DESIGN_NAME).mk
+CONSTRAINTS_NAME   := $(DESIGN_NAME)$(if $(GRADE),_$(GRADE))
+SLICE_DIR          := build/slice$(if $(GRADE),_$(GRADE))
 
 ifneq ($(LANES),)
 export LEVEL_DIR := build/$(LEVEL)_lanes$(LANES)
 else
-export LEVEL_DIR := build/$(LEVEL)
+export LEVEL_DIR := build/$(LEVEL)$(if $(GRADE),_$(GRADE))
+endif
+
+include flow/$(DESIGN_NAME).mk
+ifneq ($(GRADE),)
+include flow/$(CONSTRAINTS_NAME).mk
 endif
 
 # An ECO builds its own copy of the sources from the patches in eco/, and its
@@ -82,7 +100,7 @@ export LEVEL_DIR     := build/$(ECO)
 export DESIGN_JSON   := designs/$(DESIGN_NAME)_$(ECO).json
 export EQUIV_NETLIST := $(LEVEL_DIR)/final.v
 else
-export DESIGN_JSON := designs/$(DESIGN_NAME).json
+export DESIGN_JSON := designs/$(CONSTRAINTS_NAME).json
 endif
 ifneq ($(wildcard $(DESIGN_JSON)),)
 RTL_SOURCES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
@@ -96,8 +114,10 @@ else
 export RTL_FILES := $(RTL_SOURCES)
 endif
 
-export SDC_FILE       := constraints/$(DESIGN_NAME).func.sdc
-export SHIFT_SDC_FILE := constraints/$(DESIGN_NAME).shift.sdc
+# Each mode's file sets the period and sources the level's common part.
+export SDC_FILE       := constraints/$(CONSTRAINTS_NAME).func.sdc
+export SHIFT_SDC_FILE := constraints/$(CONSTRAINTS_NAME).shift.sdc
+SDC_COMMON            := constraints/$(DESIGN_NAME).common.tcl
 
 export TECH_LEF  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF    := $(call cell_lefs,$(PNR_VTS))
@@ -129,7 +149,7 @@ $(LEVEL_DIR)/rtl/tasu_pkg.sv: rtl/tasu_pkg.sv | $(LEVEL_DIR)/rtl
 	sed -e 's/\(parameter int BLEND_LANES *= *\)[0-9]*/\1$(LANES)/' $< > $@
 	grep -q 'BLEND_LANES *= *$(LANES);' $@
 
-$(LEVEL_DIR)/1_synth.v: $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(BLOCK_LIB_FILES) | $(LOGS) $(REPORTS)
+$(LEVEL_DIR)/1_synth.v: $(RTL_FILES) $(SDC_FILE) $(SDC_COMMON) $(SYNTH_SCRIPT) $(BLOCK_LIB_FILES) | $(LOGS) $(REPORTS)
 	$(call run_synth,$(LOGS)/1_synth.log) || (tail -20 $(LOGS)/1_synth.log; false)
 	@grep -h -A3 "^Cells\|cells" $(REPORTS)/1_synth.results.rpt | head -8
 
@@ -140,7 +160,8 @@ synth: $(LEVEL_DIR)/1_synth.v
 # ----------------------------------------------------------------------------
 # $(call layout_stage,NUMBER_NAME,PREVIOUS,SCRIPT)
 define layout_stage
-$(LEVEL_DIR)/$(1).odb: $(2) $(3) flow/load.tcl flow/report.tcl $(SDC_FILE) flow/$(DESIGN_NAME).mk
+$(LEVEL_DIR)/$(1).odb: $(2) $(3) flow/load.tcl flow/report.tcl $(SDC_FILE) $(SDC_COMMON) \
+                       flow/$(DESIGN_NAME).mk $(if $(GRADE),flow/$(CONSTRAINTS_NAME).mk)
 	$$(call run_pnr,$(3),$(LOGS)/$(1).log) || (tail -20 $(LOGS)/$(1).log; false)
 	@cat $(REPORTS)/$(1).summary.rpt
 endef
@@ -217,29 +238,22 @@ view_macro_libs = $(subst .SS.lib,.$(1).lib,$(MACRO_LIB_FILES))
 view_libs       = $(call corner_libs,$(1),$(PNR_VTS)) $(call view_macro_libs,$(1))
 $(foreach corner,$(VIEW_CORNERS),$(eval VIEW_LIBS_$(corner) = $$(call view_libs,$(corner))))
 
-# A view counts an input's driving cell into each of its arcs. The slice's
-# constraints leave their drivers out while views are written, and the top's
-# views read a copy of its constraints without them.
-ifeq ($(LEVEL),top)
-VIEW_SDC := $(LEVEL_DIR)/views/$(DESIGN_NAME).views.sdc
-
-$(VIEW_SDC): $(SDC_FILE)
-	@mkdir -p $(@D)
-	@sed '/^ *set_driving_cell /d' $< > $@
-	@! grep -q '^ *set_driving_cell' $@
-
-$(foreach corner,$(VIEW_CORNERS),$(eval $(LEVEL_DIR)/views/$(DESIGN_NAME).$(corner).lib: $(VIEW_SDC) $(call view_macro_libs,$(corner))))
-else
+# A view counts an input's driving cell into each of its arcs, so the
+# constraints of both levels leave their drivers out while views are written.
 VIEW_SDC := $(SDC_FILE)
+
+ifeq ($(LEVEL),top)
+$(foreach corner,$(VIEW_CORNERS),$(eval $(LEVEL_DIR)/views/$(DESIGN_NAME).$(corner).lib: $(call view_macro_libs,$(corner))))
 endif
 
 # $(call view_rule,FOLDER,HOOK) writes the views of one corner into FOLDER.
 # Release 1.0's views were written with the layout tool's default timing of
 # gate inputs, and those of release 1.1 with the hook that times them one by
 # one, as the sign-off does. The released top's flow reads the slice's views
-# of release 1.0, so that it rebuilds unchanged.
+# of release 1.0, so that it rebuilds unchanged. The metal-only change and the
+# grade write theirs with the hook.
 define view_rule
-$(LEVEL_DIR)/$(1)/$(DESIGN_NAME).%.lib: $(LEVEL_DIR)/final.odb flow/views.tcl flow/load.tcl $(2)
+$(LEVEL_DIR)/$(1)/$(DESIGN_NAME).%.lib: $(LEVEL_DIR)/final.odb flow/views.tcl flow/load.tcl $(VIEW_SDC) $(SDC_COMMON) $(2)
 	@mkdir -p $(LEVEL_DIR)/$(1)
 	@echo "views at $$* in $(LEVEL_DIR)/$(1)"
 	@VIEW_CORNER=$$* VIEW_DIR=$(LEVEL_DIR)/$(1) VIEW_TIMING_TCL=$(2) LIB_FILES="$$(call corner_libs,$$*,$(PNR_VTS))" \
@@ -251,7 +265,7 @@ $(LEVEL_DIR)/$(1)/$(DESIGN_NAME).lef: $(LEVEL_DIR)/$(1)/$(DESIGN_NAME).SS.lib
 	@test -f $$@
 endef
 
-ifeq ($(ECO),)
+ifeq ($(ECO)$(GRADE),)
 $(eval $(call view_rule,views,))
 $(eval $(call view_rule,views_1_1,$(VIEW_TIMING_TCL)))
 else
@@ -267,9 +281,14 @@ $(ARRAY_VIEWS)/fakeregfile_128x64.SS.lib $(ARRAY_VIEWS)/fakeregfile_128x64.TT.li
 $(ARRAY_VIEWS)/fakeregfile_128x64.FF.lib &: flow/array_views.py
 	python3 flow/array_views.py --kit-lib $(LIB_DIR) --array $(LIB_DIR)/fakeregfile_128x64.lib --out $(ARRAY_VIEWS)
 
-# The top's synthesis reads the slice's views.
+# The top's synthesis reads the views of the slice of its grade.
+ifeq ($(GRADE),)
 build/slice/views/% build/slice/views_1_1/%:
 	@$(MAKE) --no-print-directory LEVEL=slice $@
+else
+$(SLICE_DIR)/views/%:
+	@$(MAKE) --no-print-directory LEVEL=slice GRADE=$(GRADE) $@
+endif
 
 # ----------------------------------------------------------------------------
 # Metal-only change of the released top
@@ -278,10 +297,11 @@ build/slice/views/% build/slice/views_1_1/%:
 # the two netlists is mapped onto the released top's spare cells, whose pins
 # are connected on its routed database, and only the nets whose pins change
 # are routed again.
+ECO_COPIED := rtl/*.sv models/*.sv model/*.py tb/*.sv tests/*.py tests/*.sv tests/cases/*
+
 ifneq ($(ECO),)
 ECO_SOURCE  := $(LEVEL_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)_*.patch))
-ECO_COPIED  := rtl/*.sv models/*.sv model/*.py tb/*.sv tests/*.py tests/*.sv tests/cases/*
 
 $(ECO_SOURCE)/copied: $(ECO_PATCHES) scripts/eco_source.sh $(wildcard $(ECO_COPIED))
 	scripts/eco_source.sh $(ECO)
@@ -314,6 +334,28 @@ eco-patch:  $(LEVEL_DIR)/eco_patch.tcl
 .PHONY: eco-source eco-patch
 endif
 
+# ----------------------------------------------------------------------------
+# Sources of a grade
+# ----------------------------------------------------------------------------
+# A grade is built from a copy of the released sources with the patches of
+# the metal-only changes that it takes in, each level in its own folder.
+ifneq ($(GRADE),)
+GRADE_ECO     := eco1
+GRADE_SOURCE  := $(LEVEL_DIR)/src
+GRADE_PATCHES := $(sort $(wildcard eco/$(GRADE_ECO)_*.patch))
+
+$(GRADE_SOURCE)/copied: $(GRADE_PATCHES) scripts/eco_source.sh $(wildcard $(ECO_COPIED))
+	ECO_SOURCE_DIR=$(GRADE_SOURCE) scripts/eco_source.sh $(GRADE_ECO)
+	@touch $@
+
+$(filter $(GRADE_SOURCE)/%,$(RTL_FILES)): $(GRADE_SOURCE)/copied
+	@test -f $@
+
+grade-source: $(GRADE_SOURCE)/copied
+
+.PHONY: grade-source
+endif
+
 .PHONY: synth floorplan scan pdn place repair detail cts groute droute route gds image views views-1.1
 
 endif
@@ -325,12 +367,17 @@ endif
 # make equiv-LEVEL-fault shows that a copy with one gate changed fails. Neither
 # runs a stage of the flow.
 
-EQUIV_TARGETS := $(foreach level,$(LEVELS),equiv-$(level) equiv-$(level)-fault)
+EQUIV_TARGETS       := $(foreach level,$(LEVELS),equiv-$(level) equiv-$(level)-fault)
+GRADE_EQUIV_TARGETS := $(foreach level,$(GRADE_LEVELS),equiv-$(level) equiv-$(level)-fault)
 
-.PHONY: $(EQUIV_TARGETS) equiv equiv-fault
+.PHONY: $(EQUIV_TARGETS) $(GRADE_EQUIV_TARGETS) equiv equiv-fault
 
 $(EQUIV_TARGETS):
 	@$(MAKE) --no-print-directory LEVEL=$(word 2,$(subst -, ,$@)) $(if $(filter %-fault,$@),equiv-fault,equiv)
+
+$(GRADE_EQUIV_TARGETS):
+	@$(MAKE) --no-print-directory LEVEL=$(firstword $(subst _, ,$(word 2,$(subst -, ,$@)))) \
+	  GRADE=$(lastword $(subst _, ,$(word 2,$(subst -, ,$@)))) $(if $(filter %-fault,$@),equiv-fault,equiv)
 
 ifneq ($(LEVEL),)
 equiv:

@@ -30,12 +30,26 @@ if {[get_full_name [get_pins $pattern]] ne $reference} {
 # ----------------------------------------------------------------------------
 # Committed constraints
 # ----------------------------------------------------------------------------
-set file [open $::env(SDC_FILE)]
-set text [read $file]
-close $file
+proc read_text {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
 
 # The file's own banner gives way to that of the copy.
+set text [read_text $::env(SDC_FILE)]
 regsub {^#\s*=+\n#[^\n]*\n#\s*=+\n\s*} $text {} text
+
+# The common part that the file sources from its own folder stands in the
+# copy in place of that line, so that the copy reads nothing else.
+set common {source \[file join \[file dirname \[info script\]\] (\S+)\]\n}
+while {[regexp -- $common $text line name]} {
+  set part [read_text [file join [file dirname $::env(SDC_FILE)] $name]]
+  regsub {^#\s*=+\n#[^\n]*\n#\s*=+\n} $part "# From $name:\n" part
+  set at [string first $line $text]
+  set text [string replace $text $at [expr {$at + [string length $line] - 1}] $part]
+}
 
 set helper {source /opt/signoff/sdc.tcl\nset outside \[at_mean_arrival (\S+)\]\n}
 if {![regexp -- $helper $text -> helper_clock] || $helper_clock ne $clock} {

@@ -49,7 +49,7 @@ export SPARE_CELLS   := $(addsuffix _ASAP7_75t_R,INVx2 INVx2 BUFx2 BUFx2 NAND2x1
                           NOR2x1 NOR2x1 AOI21x1 OAI21x1 AOI22x1 OAI22x1)
 export SPARE_TIE     := TIELOx1_ASAP7_75t_R
 export SPARE_PITCH   := 12.7
-build/slice/5_place.odb: flow/spares.tcl
+$(LEVEL_DIR)/5_place.odb: flow/spares.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree and hold

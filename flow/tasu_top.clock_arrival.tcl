@@ -142,11 +142,49 @@ proc tune_branch {head clock_pin pins estimate {margin 0}} {
     }
   }
 
+  if {[info exists ::env(ARRAY_CLOCK_LEAD_MAX)]} {
+    trim_branch $head $clock_pin $pins $estimate $margin
+  }
+
   set delays [branch_delays $head]
   foreach inst [concat $head $delays] {
     set_dont_touch [$inst getName]
   }
   return $delays
+}
+
+# Where the slow lead is still above ARRAY_CLOCK_LEAD_MAX ps less the margin,
+# the head buffer takes the master of ARRAY_CLOCK_HEADS that leaves the
+# largest least margin to the three bounds. A delay cell is too coarse a step
+# for the narrow window of the faster grade.
+proc trim_branch {head clock_pin pins estimate margin} {
+  set slow_aim [expr {$::env(ARRAY_CLOCK_LEAD) + $margin}]
+  set fast_aim [expr {$::env(ARRAY_CLOCK_FAST_LEAD) + $margin}]
+  set slow_max [expr {$::env(ARRAY_CLOCK_LEAD_MAX) - $margin}]
+  lassign [array_leads $clock_pin $pins] slow fast
+  if {$slow <= $slow_max} return
+
+  set db [ord::get_db]
+  set best [[$head getMaster] getName]
+  set best_margin [expr {min($slow_max - $slow, $slow - $slow_aim, $fast - $fast_aim)}]
+  foreach name $::env(ARRAY_CLOCK_HEADS) {
+    $head setPlacementStatus PLACED
+    $head swapMaster [$db findMaster $name]
+    detailed_placement
+    $head setPlacementStatus FIRM
+    estimate_parasitics {*}$estimate
+    lassign [array_leads $clock_pin $pins] slow fast
+    set least [expr {min($slow_max - $slow, $slow - $slow_aim, $fast - $fast_aim)}]
+    if {$least > $best_margin} {
+      set best $name
+      set best_margin $least
+    }
+  }
+  $head setPlacementStatus PLACED
+  $head swapMaster [$db findMaster $best]
+  detailed_placement
+  $head setPlacementStatus FIRM
+  estimate_parasitics {*}$estimate
 }
 
 # Delay cells in front of the head buffer of an array branch.

@@ -9,15 +9,15 @@
 # at the slow corner, and the arrays come last because the first library sets
 # the units.
 SYNTH_VTS              := LVT RVT
-export BLOCK_LIB_FILES  = build/slice/views/tasu_slice.SS.lib $(ARRAY_LIB)
+export BLOCK_LIB_FILES  = $(SLICE_DIR)/views/tasu_slice.SS.lib $(ARRAY_LIB)
 
 # ----------------------------------------------------------------------------
 # Libraries and layers in layout
 # ----------------------------------------------------------------------------
 PNR_VTS                 := LVT RVT SLVT
-export MACRO_LEFS        = build/slice/views/tasu_slice.lef $(ARRAY_LEF)
-export MACRO_LIB_FILES   = build/slice/views/tasu_slice.SS.lib $(ARRAY_LIB)
-export MACRO_FAST_LIB_FILES = build/slice/views/tasu_slice.FF.lib $(ARRAY_FAST_LIB)
+export MACRO_LEFS        = $(SLICE_DIR)/views/tasu_slice.lef $(ARRAY_LEF)
+export MACRO_LIB_FILES   = $(SLICE_DIR)/views/tasu_slice.SS.lib $(ARRAY_LIB)
+export MACRO_FAST_LIB_FILES = $(SLICE_DIR)/views/tasu_slice.FF.lib $(ARRAY_FAST_LIB)
 export ROUTING_LAYERS   := M2-M7
 
 # ----------------------------------------------------------------------------
@@ -76,7 +76,7 @@ export SPARE_CELLS   := $(addsuffix _ASAP7_75t_R,INVx2 INVx2 BUFx2 BUFx2 NAND2x1
                           NOR2x1 NOR2x1 AOI21x1 OAI21x1 AOI22x1 OAI22x1)
 export SPARE_TIE     := TIELOx1_ASAP7_75t_R
 export SPARE_PITCH   := 28
-build/top/5_place.odb: flow/spares.tcl
+$(LEVEL_DIR)/5_place.odb: flow/spares.tcl
 
 # The electrical repair keeps 10% of each slew limit in hand, because the
 # sign-off found the scan enable 2% over its limit where the flow saw none.
@@ -126,7 +126,7 @@ export ECO_MARKER_WINDOW := 1.0
 # Routing and hand-off
 # ----------------------------------------------------------------------------
 IMAGE_STAGE := final
-MACRO_GDS   := build/slice/final.gds
+MACRO_GDS   := $(SLICE_DIR)/final.gds
 export FILL_CELLS     := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export PHYSICAL_CELLS := $(FILL_CELLS) $(TAP_CELL)
 
@@ -136,16 +136,16 @@ export GDS_ALLOW_EMPTY := fakeregfile_.*
 # ----------------------------------------------------------------------------
 # Slice views and level scripts
 # ----------------------------------------------------------------------------
-# The stage rules name the shared scripts and the slow view only. The slice's
-# abstract and its other views come from the same run as its slow view.
-build/slice/views/tasu_slice.lef build/slice/views/tasu_slice.FF.lib: build/slice/views/tasu_slice.SS.lib
+# The slice's abstract comes from the same run as its slow view, and each
+# other corner from a run of its own.
+$(SLICE_DIR)/views/tasu_slice.lef: $(SLICE_DIR)/views/tasu_slice.SS.lib
 	@test -f $@
 
-build/top/2_floorplan.odb: build/slice/views/tasu_slice.lef
-build/top/8_cts.odb:       build/slice/views/tasu_slice.FF.lib
-build/top/final.gds:       build/slice/final.gds
+$(LEVEL_DIR)/2_floorplan.odb: $(SLICE_DIR)/views/tasu_slice.lef
+$(LEVEL_DIR)/8_cts.odb:       $(SLICE_DIR)/views/tasu_slice.FF.lib
+$(LEVEL_DIR)/final.gds:       $(SLICE_DIR)/final.gds
 
-build/top/2_floorplan.odb: $(BLOCK_PLAN)
-build/top/4_pdn.odb:       $(PDN_GRID_SCRIPT)
-build/top/8_cts.odb:       $(PRE_CTS_TCL) $(POST_CTS_TCL) flow/tasu_top.clock_arrival.tcl
-build/top/9_groute.odb:    $(POST_GLOBAL_ROUTE_TCL) flow/tasu_top.clock_arrival.tcl $(ELECTRICAL_REPAIR_TCL)
+$(LEVEL_DIR)/2_floorplan.odb: $(BLOCK_PLAN)
+$(LEVEL_DIR)/4_pdn.odb:       $(PDN_GRID_SCRIPT)
+$(LEVEL_DIR)/8_cts.odb:       $(PRE_CTS_TCL) $(POST_CTS_TCL) flow/tasu_top.clock_arrival.tcl
+$(LEVEL_DIR)/9_groute.odb:    $(POST_GLOBAL_ROUTE_TCL) flow/tasu_top.clock_arrival.tcl $(ELECTRICAL_REPAIR_TCL)

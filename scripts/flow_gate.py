@@ -2,8 +2,8 @@
 # ============================================================================
 # flow_gate.py : routed slack and router violations of one level
 # ============================================================================
-# Usage: scripts/flow_gate.py LEVEL [REPORTS]    (slice or top; the folder
-# of the level's reports by default)
+# Usage: scripts/flow_gate.py LEVEL [REPORTS]    (slice, top, slice_1500 or
+# top_1500; the folder of the level's reports by default)
 # Exit 1 on negative slack, a router violation or, at the top, an array clock
 # lead outside its bounds; 2 when a report is missing or a line can't be read.
 
@@ -20,12 +20,13 @@ FIGURES = {
 
 
 # Bounds in ps of the lead of the top's arrays over their slice's registers
-# (specification, section 7): hold into the arrays at FF and SS, and the
-# slice's array port budgets at SS.
+# (specification, sections 7 and 14): hold into the arrays at FF and SS, and
+# the slice's array port budgets at SS, for each grade.
 ARRAY_LEADS = {
-    "fast": (30.0, None),
-    "slow": (40.0, 90.0),
+    "top": {"fast": (30.0, None), "slow": (40.0, 90.0)},
+    "top_1500": {"fast": (38.0, None), "slow": (70.0, 85.0)},
 }
+LEVELS = ("slice", "top", "slice_1500", "top_1500")
 ARRAY_BRANCHES = 16
 
 
@@ -65,8 +66,8 @@ def cannot(text):
 
 
 def main():
-    if len(sys.argv) not in (2, 3) or sys.argv[1] not in ("slice", "top"):
-        cannot("usage: flow_gate.py slice|top [REPORTS]")
+    if len(sys.argv) not in (2, 3) or sys.argv[1] not in LEVELS:
+        cannot(f"usage: flow_gate.py {'|'.join(LEVELS)} [REPORTS]")
     reports = Path(sys.argv[2]) if len(sys.argv) == 3 else Path("build") / sys.argv[1] / "reports"
 
     # Slack of the last stage
@@ -99,7 +100,8 @@ def main():
         violations = max(violations, count)
 
     # Array clock leads of the top, from the stage's clock report
-    leads = {corner: array_leads(reports, corner) for corner in ARRAY_LEADS} if sys.argv[1] == "top" else {}
+    bounds = ARRAY_LEADS.get(sys.argv[1], {})
+    leads = {corner: array_leads(reports, corner) for corner in bounds}
 
     misses = 0
     for name, label in FIGURES.items():
@@ -111,7 +113,7 @@ def main():
     print(f"{'router violations':<24} {violations:10d}      {state}")
     for corner, branches in leads.items():
         label = {"fast": "FF", "slow": "SS"}[corner]
-        least, most = ARRAY_LEADS[corner]
+        least, most = bounds[corner]
         branch, lead = min(branches.items(), key=lambda item: item[1])
         state = "MISS" if lead < least else "ok"
         misses += state == "MISS"

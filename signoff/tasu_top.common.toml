@@ -1,8 +1,9 @@
 # ============================================================================
 # tasu_top.common.toml : modes, macros and power of the top
 # ============================================================================
-# Shared by the released top and its metal-only changes, whose configurations
-# include this file beside the limits.
+# Shared by the released top, its metal-only changes and the top of the
+# 1.50 GHz grade, whose configurations include this file beside the limits
+# and set in [vars] the name of their constraints and their slices' folder.
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -21,11 +22,11 @@ reason = "scan flops are swapped in after the floorplan and stitched by place"
 # ----------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/tasu_top.func.sdc"]
+sdc  = ["constraints/$constraints.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/tasu_top.shift.sdc"]
+sdc  = ["constraints/$constraints.shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -40,9 +41,9 @@ lib   = { slow = "build/arrays/fakeregfile_128x64.SS.lib", typical = "build/arra
 
 [[macro]]
 name = "tasu_slice"
-lef  = "build/slice/views/tasu_slice.lef"
-gds  = "build/slice/final.gds"
-lib  = { slow = "build/slice/views/tasu_slice.SS.lib", typical = "build/slice/views/tasu_slice.TT.lib", fast = "build/slice/views/tasu_slice.FF.lib" }
+lef  = "$slice_dir/views/tasu_slice.lef"
+gds  = "$slice_dir/final.gds"
+lib  = { slow = "$slice_dir/views/tasu_slice.SS.lib", typical = "$slice_dir/views/tasu_slice.TT.lib", fast = "$slice_dir/views/tasu_slice.FF.lib" }
 
 # ----------------------------------------------------------------------------
 # Power

@@ -5,6 +5,11 @@
 include = ["signoff/tasu_top.limits.toml", "signoff/tasu_top.common.toml"]
 design  = "designs/tasu_top.json"
 
+
+[vars]
+constraints = "tasu_top"
+slice_dir   = "build/slice"
+
 [files]
 synth = "build/top/1_synth.v"
 def   = "build/top/final.def"

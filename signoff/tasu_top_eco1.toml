@@ -8,6 +8,11 @@ design  = "designs/tasu_top_eco1.json"
 
 # The netlist of synthesis is that of the patched sources. The layout is the
 # released top's routed database with spare cells connected.
+
+[vars]
+constraints = "tasu_top"
+slice_dir   = "build/slice"
+
 [files]
 synth = "build/eco1/1_synth.v"
 def   = "build/eco1/final.def"
