@@ -394,15 +394,16 @@ endif
 # both levels to GDS with their views, and the metal-only change of the top,
 # and gathers what integration takes of the current release in build/handoff,
 # with a MANIFEST of its files. make handoff-1.0 gathers release 1.0 (the
-# released top) in build/handoff_1_0. make checks runs the project's own
-# checks of the netlists, layouts and views of both releases. make signoff
-# does all of that and runs the sign-off command on the slice, the released
-# top and the changed top.
+# released top) in build/handoff_1_0, and make handoff-1500 the 1.50 GHz
+# grade of the current release in build/handoff_1500. make checks runs the
+# project's own checks of the netlists, layouts and views of every release
+# and grade. make signoff does all of that and runs the sign-off command on
+# the slice, the released top, the changed top and both levels of the grade.
 
 RELEASE     := 1.1
 RELEASE_ECO := eco1
 
-.PHONY: test handoff handoff-1.0 handoff-folder checks signoff
+.PHONY: test handoff handoff-1.0 handoff-1500 handoff-folder checks signoff
 
 test:
 	scripts/test.sh
@@ -418,9 +419,18 @@ handoff-1.0:
 	@$(MAKE) --no-print-directory route-top gds-top image-top views-top
 	@$(MAKE) --no-print-directory LEVEL=top HANDOFF=build/handoff_1_0 RELEASE=1.0 handoff-folder
 
+handoff-1500:
+	@$(MAKE) --no-print-directory route-slice_1500 gds-slice_1500 views-slice_1500 image-slice_1500
+	@$(MAKE) --no-print-directory route-top_1500 gds-top_1500 image-top_1500 views-top_1500
+	@$(MAKE) --no-print-directory LEVEL=top GRADE=1500 HANDOFF=build/handoff_1500 RELEASE=1.2 handoff-folder
+
 ifeq ($(LEVEL),top)
 HANDOFF ?= build/handoff
+ifneq ($(GRADE),)
+SLICE_VIEWS := $(SLICE_DIR)/views
+else
 SLICE_VIEWS := $(if $(filter 1.0,$(RELEASE)),build/slice/views,build/slice/views_1_1)
+endif
 
 # Each file of the folder as FILE:SOURCE
 HANDOFF_FILES := \
@@ -431,21 +441,21 @@ HANDOFF_FILES := \
   top/tasu_top.spef:$(LEVEL_DIR)/final.spef \
   top/tasu_top.func.sdc:$(LEVEL_DIR)/handoff/tasu_top.func.sdc \
   top/tasu_top.shift.sdc:$(LEVEL_DIR)/handoff/tasu_top.shift.sdc \
-  slice/tasu_slice.gds:build/slice/final.gds \
+  slice/tasu_slice.gds:$(SLICE_DIR)/final.gds \
   slice/tasu_slice.lef:$(SLICE_VIEWS)/tasu_slice.lef \
   $(foreach corner,$(VIEW_CORNERS),slice/tasu_slice.$(corner).lib:$(SLICE_VIEWS)/tasu_slice.$(corner).lib) \
-  slice/tasu_slice.v:build/slice/final.v \
-  slice/tasu_slice.spef:build/slice/final.spef \
+  slice/tasu_slice.v:$(SLICE_DIR)/final.v \
+  slice/tasu_slice.spef:$(SLICE_DIR)/final.spef \
   pin_alignment.rpt:$(LEVEL_DIR)/handoff/pin_alignment.rpt
 
 handoff_file   = $(word 1,$(subst :, ,$(1)))
 handoff_source = $(word 2,$(subst :, ,$(1)))
 
 # The constraints are read in the session of their own mode.
-$(LEVEL_DIR)/handoff/$(DESIGN_NAME).%.sdc: $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.spef constraints/$(DESIGN_NAME).%.sdc \
-                                            flow/handoff.tcl flow/load.tcl
+$(LEVEL_DIR)/handoff/$(DESIGN_NAME).%.sdc: $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.spef constraints/$(CONSTRAINTS_NAME).%.sdc \
+                                            $(SDC_COMMON) flow/handoff.tcl flow/load.tcl
 	@mkdir -p $(@D)
-	@HANDOFF_MODE=$* HANDOFF_SDC=$@ SDC_FILE=constraints/$(DESIGN_NAME).$*.sdc \
+	@HANDOFF_MODE=$* HANDOFF_SDC=$@ SDC_FILE=constraints/$(CONSTRAINTS_NAME).$*.sdc \
 	  $(call run_pnr,flow/handoff.tcl,$(LOGS)/handoff_$*.log) || (tail -20 $(LOGS)/handoff_$*.log; false)
 
 $(LEVEL_DIR)/handoff/pin_alignment.rpt: $(LEVEL_DIR)/final.odb flow/handoff_pins.tcl flow/load.tcl
@@ -456,7 +466,7 @@ handoff-folder: $(foreach entry,$(HANDOFF_FILES),$(call handoff_source,$(entry))
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/top $(HANDOFF)/slice
 	@$(foreach entry,$(HANDOFF_FILES),cp $(call handoff_source,$(entry)) $(HANDOFF)/$(call handoff_file,$(entry)) &&) true
-	@tclsh flow/handoff_manifest.tcl $(HANDOFF) $(LEVEL_DIR)/final.v $(RELEASE)
+	@tclsh flow/handoff_manifest.tcl $(HANDOFF) $(LEVEL_DIR)/final.v $(RELEASE) $(GRADE)
 endif
 
 checks: handoff handoff-1.0

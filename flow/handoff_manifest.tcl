@@ -1,9 +1,10 @@
 # ============================================================================
 # handoff_manifest.tcl : manifest of the hand-off folder
 # ============================================================================
-# Run in tclsh as tclsh flow/handoff_manifest.tcl FOLDER TOP_NETLIST RELEASE.
+# Run in tclsh as tclsh flow/handoff_manifest.tcl FOLDER TOP_NETLIST RELEASE
+# [GRADE], with GRADE 1500 for the 1.50 GHz grade.
 
-lassign $argv folder top_netlist release
+lassign $argv folder top_netlist release grade
 
 set commit [exec git rev-parse HEAD]
 set changes [split [string trimright [exec git status --porcelain] \n] \n]
@@ -25,6 +26,7 @@ set manifest [open $folder/MANIFEST w]
 puts $manifest "Hand-off of the translucency auto-sort unit (tasu_top)"
 puts $manifest ""
 puts $manifest [format "%-10s %s" release $release]
+puts $manifest [format "%-10s %s" grade [expr {$grade eq "1500" ? "1.50 GHz (666 ps)" : "1.40 GHz (714 ps)"}]]
 puts $manifest [format "%-10s %s" commit $commit]
 puts $manifest [format "%-10s %s" tree [expr {[llength $changes] ? "dirty, [llength $changes] paths changed or new" : "clean"}]]
 foreach change $changes {
@@ -39,6 +41,13 @@ if {$release eq "1.1"} {
   puts $manifest "parasitics are those of release 1.0. Its timing views are written again from the same"
   puts $manifest "layout with the gate inputs timed one by one, as the sign-off times them; those of"
   puts $manifest "release 1.0 read up to 16 ps more pessimistic on some array ports."
+  puts $manifest ""
+}
+if {$grade eq "1500"} {
+  puts $manifest "The 1.50 GHz grade has the function of release 1.1 (pass limit 16 after reset) and"
+  puts $manifest "the outlines, pins, pin order and layers of its slice and top, so that its views take"
+  puts $manifest "the place of release 1.1's. Both levels were synthesized, placed and routed anew at"
+  puts $manifest "666 ps; their timing views, clock latency and power differ from release 1.1's."
   puts $manifest ""
 }
 puts $manifest "The top's GDS holds the layout of the slices. Its $arrays arrays (fakeregfile_128x64)"
