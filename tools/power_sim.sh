@@ -6,7 +6,9 @@
 #   --keep-netlists  runs the copies already in build/power/netlists instead
 #                    of copying build/LEVEL/final.{v,spef} again
 #   TOP_DIR=DIR      copies the top from DIR instead of build/top
+#   SLICE_DIR=DIR    copies the slice from DIR instead of build/slice
 #   POWER_DIR=DIR    works in DIR instead of build/power
+#   PERIOD_NS=NS     clock period of the runs, 0.714 by default
 
 set -euo pipefail
 
@@ -21,7 +23,7 @@ case "${1:-}" in
 esac
 
 threads=${THREADS:-4}
-period_ns=0.714
+period_ns=${PERIOD_NS:-0.714}
 out=${POWER_DIR:-build/power}
 sim=$out/sim
 activity=$out/activity
@@ -42,7 +44,7 @@ fail() {
 # ----------------------------------------------------------------------------
 # The flow may run again while this script runs, so the final files are
 # copied first and everything below reads the copies.
-declare -A level_dir=([top]=${TOP_DIR:-build/top} [slice]=build/slice)
+declare -A level_dir=([top]=${TOP_DIR:-build/top} [slice]=${SLICE_DIR:-build/slice})
 if [ "$keep" = 0 ]; then
   for level in top slice; do
     for file in final.v final.spef; do

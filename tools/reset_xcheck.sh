@@ -6,9 +6,11 @@
 #   --broken       runs a copy of the RTL in which close_turn of the tag
 #                  output has lost its reset, and passes only if the bench
 #                  fails on it
-#   --netlist DIR  runs DIR/final.v with build/slice/final.v and the kit's
+#   --netlist DIR  runs DIR/final.v with the slice's final.v and the kit's
 #                  cell models instead of the RTL
 #   SOURCE_ROOT=DIR       takes rtl/ and models/ from DIR
+#   SLICE_DIR=DIR         takes the slice's netlist from DIR instead of
+#                         build/slice
 #   PASS_LIMIT_RESET=N    limit in passes that reset must set (the package's)
 #   RESET_XCHECK_OUT=DIR  writes the run into DIR instead of build/verif/...
 
@@ -29,6 +31,7 @@ esac
 
 threads=${THREADS:-4}
 source_root=${SOURCE_ROOT:-.}
+slice_dir=${SLICE_DIR:-build/slice}
 out=${RESET_XCHECK_OUT:-build/verif/reset_xcheck}
 mkdir -p "$out"
 
@@ -77,11 +80,11 @@ fi
 options=""
 if [ -n "$netlist_dir" ]; then
   name=netlist
-  for file in "$netlist_dir/final.v" build/slice/final.v; do
+  for file in "$netlist_dir/final.v" "$slice_dir/final.v"; do
     [ -f "$file" ] || fail "$file not found"
   done
   models=$(cell_models "$out/cells") || fail "kit cell models not found"
-  design="$models models/fakeregfile_128x64.sv $source_root/rtl/tasu_pkg.sv $netlist_dir/final.v build/slice/final.v"
+  design="$models models/fakeregfile_128x64.sv $source_root/rtl/tasu_pkg.sv $netlist_dir/final.v $slice_dir/final.v"
   probe=$(python3 - "$netlist_dir/final.v" <<'EOF'
 import re
 import sys

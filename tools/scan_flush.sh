@@ -6,6 +6,8 @@
 #   --broken  flushes a copy of the netlist in which one SI pin skips a flop,
 #             and passes only if the bench fails on it
 #   TOP_DIR=DIR         takes the top from DIR instead of build/top
+#   SLICE_DIR=DIR       takes the slice, and the top's abstract of it, from
+#                       DIR instead of build/slice
 #   SCAN_FLUSH_OUT=DIR  writes the run into DIR instead of build/verif/...
 
 set -euo pipefail
@@ -29,6 +31,7 @@ threads=${THREADS:-4}
 name=scan_flush_$level
 [ "$broken" = 1 ] && name=${name}_broken
 top_dir=${TOP_DIR:-build/top}
+slice_dir=${SLICE_DIR:-build/slice}
 out=${SCAN_FLUSH_OUT:-build/verif/scan_flush/$level}
 mkdir -p "$out"
 start=$(date +%s.%N)
@@ -70,7 +73,7 @@ netlist_of() {
       mkdir -p "$work"
       if [ ! -f "$written" ] || [ "$dir/$stage.def" -nt "$written" ]; then
         local extra=""
-        [ "$of" = top ] && extra=build/slice/views/tasu_slice.lef
+        [ "$of" = top ] && extra=$slice_dir/views/tasu_slice.lef
         NETLIST_LEFS="$lefs $extra" NETLIST_DEF="$dir/$stage.def" NETLIST_OUT="$written" \
           openroad -no_splash -threads "$threads" -exit scripts/scan_netlist.tcl \
           > "$work/$stage.netlist.log" 2>&1 || return 1
@@ -82,13 +85,17 @@ netlist_of() {
   return 1
 }
 
-level_dir=build/$level
+level_dir=$slice_dir
 [ "$level" = top ] && level_dir=$top_dir
 netlist=$(netlist_of "$level" "$level_dir" "$out") \
   || fail "no netlist of the $level with stitched chains ($level_dir/final.v or a DEF from 5_place on)"
 netlists=$netlist
 if [ "$level" = top ]; then
-  slice_netlist=$(netlist_of slice build/slice build/verif/scan_flush/slice) || fail "no netlist of the slice"
+  # A netlist written for another slice than the released one stays in this
+  # run's folder.
+  slice_work=build/verif/scan_flush/slice
+  [ "$slice_dir" = build/slice ] || slice_work=$out/slice
+  slice_netlist=$(netlist_of slice "$slice_dir" "$slice_work") || fail "no netlist of the slice"
   netlists="$netlist $slice_netlist"
   models="$models models/fakeregfile_128x64.sv"
 fi

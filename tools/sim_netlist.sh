@@ -5,11 +5,15 @@
 # Usage: [SOURCE_ROOT=DIR] tools/sim_netlist.sh RUN TOP_DIR
 #   RUN          a run of the testbench, with its vectors in tests/cases
 #   TOP_DIR      folder of the top's routed netlist final.v, for example
-#                build/top or build/eco1. The slices are build/slice/final.v.
+#                build/top or build/eco1. The slices are SLICE_DIR/final.v.
 #   SOURCE_ROOT  as in sim_rtl.sh, the copy whose testbench, package, array
 #                model and vectors are run. The run works in
 #                netlist_sim/NAME beside it (build/netlist_sim/NAME without
 #                one), with NAME the last folder of TOP_DIR.
+#   SLICE_DIR    folder of the slice's netlist, build/slice by default
+#   PERIOD_NS    clock period of the run, 0.714 by default
+#   SIM_NETLIST_OUT
+#                folder of the run in place of netlist_sim/NAME
 
 set -euo pipefail
 
@@ -32,6 +36,8 @@ else
   root=.
   out=build/netlist_sim/$(basename "$top_dir")
 fi
+out=${SIM_NETLIST_OUT:-$out}
+slice_dir=${SLICE_DIR:-build/slice}
 case "$root" in
   /*) ;;
   *) root=$project/$root ;;
@@ -42,7 +48,7 @@ case "$out" in
 esac
 
 threads=${THREADS:-4}
-period_ns=0.714
+period_ns=${PERIOD_NS:-0.714}
 log=$out/$run.log
 mkdir -p "$out/netlists"
 rm -f "$log"
@@ -59,13 +65,13 @@ fail() {
 # The flow may run again meanwhile, so the netlists are copied first and the
 # run reads the copies.
 [ -f "$top_dir/final.v" ] || fail "$top_dir/final.v not found"
-[ -f build/slice/final.v ] || fail "build/slice/final.v not found"
+[ -f "$slice_dir/final.v" ] || fail "$slice_dir/final.v not found"
 for file in rtl/tasu_pkg.sv models/fakeregfile_128x64.sv tb/tasu_tb.sv "tests/cases/$run.run.hex"; do
   [ -f "$root/$file" ] || fail "$root/$file not found"
 done
 for level in top slice; do
   from=$top_dir/final.v
-  [ "$level" = slice ] && from=build/slice/final.v
+  [ "$level" = slice ] && from=$slice_dir/final.v
   cp -p "$from" "$out/netlists/$level.v"
   printf '%s  %s  %s\n' "$(md5sum < "$from" | cut -c1-32)" "$(date -r "$from" -u '+%Y-%m-%d %H:%M:%S')" "$from"
 done > "$out/netlists/provenance.txt"
