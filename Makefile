@@ -469,18 +469,31 @@ handoff-folder: $(foreach entry,$(HANDOFF_FILES),$(call handoff_source,$(entry))
 	@tclsh flow/handoff_manifest.tcl $(HANDOFF) $(LEVEL_DIR)/final.v $(RELEASE) $(GRADE)
 endif
 
-checks: handoff handoff-1.0
+checks: handoff handoff-1.0 handoff-1500
 	scripts/layout_checks.sh
 	scripts/eco_checks.sh $(RELEASE_ECO)
+	scripts/grade_checks.sh 1500
 
 # The runs write their figures to runs/signoff.csv, which is committed with
-# the run records.
-SIGNOFF_CORES ?= 8
+# the run records. A top's run needs a passed run of its slices, so the two
+# slices run first, side by side, and then the three tops, each at a pinned
+# number of threads.
+SLICE_SIGNOFFS := tasu_slice tasu_slice_1500
+TOP_SIGNOFFS   := tasu_top tasu_top_$(RELEASE_ECO) tasu_top_1500
+SLICE_SIGNOFF_CORES ?= 7
+TOP_SIGNOFF_CORES   ?= 5
+
+.PHONY: $(addprefix signoff-,$(SLICE_SIGNOFFS) $(TOP_SIGNOFFS))
 
 signoff: checks
-	signoff run signoff/tasu_slice.toml -j $(SIGNOFF_CORES) --record
-	signoff run signoff/tasu_top.toml -j $(SIGNOFF_CORES) --record
-	signoff run signoff/tasu_top_$(RELEASE_ECO).toml -j $(SIGNOFF_CORES) --record
+	@$(MAKE) --no-print-directory -j 2 --output-sync=target $(addprefix signoff-,$(SLICE_SIGNOFFS))
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target $(addprefix signoff-,$(TOP_SIGNOFFS))
+
+$(addprefix signoff-,$(SLICE_SIGNOFFS)): signoff-%:
+	signoff run signoff/$*.toml -j $(SLICE_SIGNOFF_CORES) --record
+
+$(addprefix signoff-,$(TOP_SIGNOFFS)): signoff-%:
+	signoff run signoff/$*.toml -j $(TOP_SIGNOFF_CORES) --record
 
 # ============================================================================
 # Idle power

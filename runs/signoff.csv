@@ -19,6 +19,26 @@ tasu_slice,setup_slack_ns,0.015019
 tasu_slice,synth_cells,26419
 tasu_slice,timed_endpoints,24780
 tasu_slice,wire_length_um,197208
+tasu_slice_1500,bench_blend_lanes,2
+tasu_slice_1500,bench_blend_rate_pct,99.07
+tasu_slice_1500,bench_cycles,24489
+tasu_slice_1500,bench_frag_rate_pct,99.69
+tasu_slice_1500,bench_idle_end_ns,16309.3
+tasu_slice_1500,bench_idle_start_ns,15627.4
+tasu_slice_1500,bench_load_end_ns,13458.2
+tasu_slice_1500,bench_load_start_ns,1078.59
+tasu_slice_1500,cell_area_um2,5017.65
+tasu_slice_1500,core_area_um2,6523.94
+tasu_slice_1500,die_area_um2,6914.8
+tasu_slice_1500,excepted_endpoints,0
+tasu_slice_1500,exceptions,1
+tasu_slice_1500,hold_slack_ns,0.006139
+tasu_slice_1500,period_ns,0.666
+tasu_slice_1500,power_mw,10.107
+tasu_slice_1500,setup_slack_ns,0.011073
+tasu_slice_1500,synth_cells,28504
+tasu_slice_1500,timed_endpoints,24780
+tasu_slice_1500,wire_length_um,202165
 tasu_top,bench_blend_lanes,2
 tasu_top,bench_blend_rate_pct,99.07
 tasu_top,bench_cycles,24489

@@ -11,7 +11,10 @@ source [file join [file dirname [info script]] checks.tcl]
 set arguments [script_arguments "check_views_lib.tcl LEVEL CORNER \[VIEW\]" 2]
 
 # With ECO=NAME in the environment, the make settings, and so the routed
-# top, are those of the metal-only change in build/NAME.
+# top, are those of the metal-only change in build/NAME, and with GRADE=NAME
+# those of the grade in build/LEVEL_NAME, with its constraints and slice.
+# VIEW_CHECKS_DIR names the folder of the sessions, build/view_checks by
+# default.
 
 # Slew in ps at every input and load in fF at every output. The first is the
 # constraints' load, the second four times the load and slew.
@@ -27,29 +30,43 @@ set points {{20 4} {80 16}}
 # period less the setup slack and the negated hold slack. Outputs take the
 # latest and earliest arrival.
 
-# The clock, the mode and the derates come from the constraints. Port delays,
-# drivers and loads are left out, and the helper that sets port delays from
-# the clock tree is not sourced.
-proc mode_constraints {sdc} {
+# The clock, the mode and the derates come from the constraints, and from
+# the common part that a mode's file sources from its own folder. Variables
+# set to a plain value (period, mode) are set too. Port delays, drivers and
+# loads are left out, and the helper that sets port delays from the clock
+# tree is not sourced.
+proc constraint_lines {sdc} {
   if {[catch {open $sdc} file]} {
     cannot_check $file
   }
+  set lines {}
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*source \[file join \[file dirname \[info script\]\] (\S+)\]\s*$} $line -> part]} {
+      lappend lines {*}[constraint_lines [file join [file dirname $sdc] $part]]
+    } else {
+      lappend lines $line
+    }
+  }
+  close $file
+  return $lines
+}
+
+proc mode_constraints {sdc} {
   set held {}
   set clocks 0
-  while {[gets $file line] >= 0} {
-    if {[regexp {^\s*set period } $line] || [regexp {^\s*set_timing_derate } $line]} {
+  foreach line [constraint_lines $sdc] {
+    if {[regexp {^\s*set \w+ +[\w.-]+\s*$} $line] || [regexp {^\s*set_timing_derate } $line]} {
       uplevel #0 $line
     } elseif {[regexp {^\s*create_clock } $line]} {
       uplevel #0 $line
       incr clocks
-    } elseif {[regexp {^\s*set_case_analysis \S+ \[get_ports (.+)\]\s*$} $line -> ports]} {
+    } elseif {[regexp {^\s*set_case_analysis .+ \[get_ports ([^\]]+)\]\s*$} $line -> ports]} {
       uplevel #0 $line
       foreach port [uplevel #0 [list get_ports {*}$ports]] {
         lappend held [get_full_name $port]
       }
     }
   }
-  close $file
   if {$clocks != 1} {
     cannot_check "$sdc creates $clocks clocks, the check reads one"
   }
@@ -190,7 +207,8 @@ foreach file [concat [list $netlist $spef $sdc $view] $libs] {
     cannot_check "$file not found"
   }
 }
-set work [file join $::root build view_checks [file tail $level_dir].$corner]
+set checks_dir [expr {[info exists ::env(VIEW_CHECKS_DIR)] ? [file normalize $::env(VIEW_CHECKS_DIR)] : [file join $::root build view_checks]}]
+set work [file join $checks_dir [file tail $level_dir].$corner]
 file mkdir $work
 
 # ----------------------------------------------------------------------------

@@ -23,7 +23,9 @@ foreach {name default} {
     set $name $default
   }
 }
-set sdc     [file join $::root constraints tasu_top.$mode.sdc]
+# TOP_SDC_NAME selects the constraints of a grade, tasu_top_1500 for one.
+set sdc_name [expr {[info exists ::env(TOP_SDC_NAME)] ? $::env(TOP_SDC_NAME) : "tasu_top"}]
+set sdc     [file join $::root constraints $sdc_name.$mode.sdc]
 set reports [file join $::root build flat_timing]
 set slices  [package_parameter SLICES]
 

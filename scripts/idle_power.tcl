@@ -22,7 +22,8 @@ foreach {name default} [list \
     set $name $default
   }
 }
-set sdc            [file join $::root constraints tasu_top.func.sdc]
+set sdc_name       [expr {[info exists ::env(TOP_SDC_NAME)] ? $::env(TOP_SDC_NAME) : "tasu_top"}]
+set sdc            [file join $::root constraints $sdc_name.func.sdc]
 set reports        [expr {[info exists ::env(POWER_REPORTS)] ? $::env(POWER_REPORTS) : [file join $power_dir reports]}]
 set slices         [package_parameter SLICES]
 set ratio_limit    15.0
@@ -295,13 +296,14 @@ foreach window {load idle} {
   }
   set groups [sta::design_power $scene]
   set macro_power($window) [lindex $groups 19]
-  set design_total [lindex $groups 3]
 
-  # The sum over the cells must agree with the timer's own design total less
-  # its macro group, or a cell was missed.
-  set others [expr {$design_total - $macro_power($window)}]
+  # The sum over the cells must agree with the timer's sequential,
+  # combinational, clock and pad groups, or a cell was missed. The timer's
+  # design total is not used: on the 1.50 GHz grade it came out 0.15 mW below
+  # the sum of its own groups, in internal power alone.
+  set others [expr {[lindex $groups 7] + [lindex $groups 11] + [lindex $groups 15] + [lindex $groups 23]}]
   if {abs($others - $cells_power($window)) > 1e-3 * $others} {
-    cannot_check [format "$window: cells sum to %.4f mW, the timer's design less macros to %.4f mW" \
+    cannot_check [format "$window: cells sum to %.4f mW, the timer's groups less macros to %.4f mW" \
                     [expr {$cells_power($window) * 1e3}] [expr {$others * 1e3}]]
   }
 

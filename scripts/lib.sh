@@ -2,9 +2,10 @@
 # ============================================================================
 # lib.sh : result lines and counts for the check runners
 # ============================================================================
-# Sourced by test.sh, layout_checks.sh and eco_checks.sh. A check whose name
-# is a key of signoff/pending and that misses prints OPEN and does not count
-# as failed; a pending key whose check passes is a stale row and fails.
+# Sourced by test.sh, layout_checks.sh, eco_checks.sh and grade_checks.sh. A
+# check whose name is a key of signoff/pending and that misses prints OPEN and
+# does not count as failed; a pending key whose check passes is a stale row
+# and fails.
 
 passed=0
 failed=0

@@ -4,7 +4,13 @@
 # Sourced by flat_timing.tcl in its flat session, with the design linked,
 # annotated and constrained.
 
-set skew_limit 120.0
+# The limit is 120 ps at 714 ps and scales with the period of the
+# constraints, to 112 ps at 666 ps. The plan stays 40 ps at every period.
+set core_clock [get_clocks -quiet core_clk]
+if {$core_clock eq ""} {
+  cannot_check "the constraints define no core_clk"
+}
+set skew_limit [expr {double(round(120.0 * [get_property $core_clock period] / 714.0))}]
 set skew_plan  40.0
 
 # ----------------------------------------------------------------------------

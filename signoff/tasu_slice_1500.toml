@@ -145,3 +145,79 @@ output_ns = [0.0, 9.740]
 name      = ["*"]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
+
+# ----------------------------------------------------------------------------
+# Faults in the project's own checks
+# ----------------------------------------------------------------------------
+# Planted at a release, each in the sign-off's copy of the project and its
+# build by tests/faults/plant.py, in the grade's files. The check's own
+# command must then fail and print the text under says, which it never prints
+# on a clean build.
+[[fault]]
+name    = "scan_flush_tied_enable"
+build   = "python3 tests/faults/plant.py slice_1500_scan_enable"
+command = "env SLICE_DIR=build/slice_1500 tools/scan_flush.sh slice"
+says    = "BENCH FAIL scan_flush chain"
+needs   = ["build/slice_1500/final.v"]
+release = true
+
+[[fault]]
+name    = "cell_mix_slvt"
+build   = "python3 tests/faults/plant.py slice_1500_slvt"
+command = "env GRADE=1500 scripts/cell_mix.tcl slice build/slice_1500/final.def"
+says    = "slice SLVT cells: "
+needs   = ["build/slice_1500/final.def"]
+release = true
+
+[[fault]]
+name    = "cell_mix_hold_names"
+build   = "python3 tests/faults/plant.py slice_1500_hold_names"
+command = "env GRADE=1500 scripts/cell_mix.tcl slice build/slice_1500/final.def"
+says    = "slice hold buffer area: "
+needs   = ["build/slice_1500/final.def"]
+release = true
+
+# An SLVT scan flop on an array pin has the shortest clock to output, against
+# which the array clock's lead at FF was derived.
+[[fault]]
+name    = "array_drivers_slvt"
+build   = "python3 tests/faults/plant.py slice_1500_array_slvt"
+command = "env GRADE=1500 scripts/array_drivers.tcl build/slice_1500/final.def"
+says    = "SLVT registers on array pins: u_peel.select_best"
+needs   = ["build/slice_1500/final.def"]
+release = true
+
+[[fault]]
+name    = "flow_gate_negative_setup"
+build   = "python3 tests/faults/plant.py slice_1500_setup"
+command = "scripts/flow_gate.py slice_1500"
+says    = "-5.0 ps   MISS"
+release = true
+
+[[fault]]
+name    = "flow_gate_router_violation"
+build   = "python3 tests/faults/plant.py slice_1500_router"
+command = "scripts/flow_gate.py slice_1500"
+says    = "router violations                 1      MISS"
+release = true
+
+# The equivalence run takes the newest netlist of an unbroken run of stage
+# outputs, so every stage database goes into the copy with its time stamp,
+# and the grade's patched sources with them.
+[[fault]]
+name    = "equiv_swapped_inputs"
+build   = "python3 tests/faults/plant.py slice_1500_gate_inputs"
+command = "make --no-print-directory equiv-slice_1500"
+says    = "NOT-EQUIVALENT at "
+needs   = ["build/slice_1500/1_synth.v", "build/slice_1500/*.odb", "build/slice_1500/final.v",
+           "build/slice_1500/stages/*", "build/slice_1500/src/rtl/*"]
+release = true
+
+[[fault]]
+name    = "equiv_inverted_port"
+build   = "python3 tests/faults/plant.py slice_1500_drain_inverted"
+command = "make --no-print-directory equiv-slice_1500"
+says    = "NOT-EQUIVALENT at drn_out_word[0]"
+needs   = ["build/slice_1500/1_synth.v", "build/slice_1500/*.odb", "build/slice_1500/final.v",
+           "build/slice_1500/stages/*", "build/slice_1500/src/rtl/*"]
+release = true

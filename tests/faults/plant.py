@@ -177,6 +177,13 @@ def busy_idle(text):
     return Path("build/power/activity/load.saif").read_text()
 
 
+def slvt_array_register(text):
+    """Gives the first register of the peel's best-key select, which drives
+    write data of the kd arrays, its SLVT twin."""
+    flop = find(r"(?m)^(\s*- u_peel\.select_best\S* )(SDFH\w+_ASAP7_75t_)(R|L) ", text)
+    return text[:flop.start(3)] + "SL" + text[flop.end(3):]
+
+
 def released_top(text):
     """Takes the released top's netlist for the changed one, as if the
     change had not been made."""
@@ -216,6 +223,20 @@ FAULTS = {
     "eco1_net_unextracted":        ("build/eco1/final.spef", drop_loaded_net),
     "eco1_slice_raised":           ("build/eco1/final.def", raise_slice),
     "eco1_slvt":                   ("build/eco1/final.def", layout_faults.to_slvt),
+    "slice_1500_scan_enable":      ("build/slice_1500/final.v", tie_scan_enable),
+    "top_1500_scan_enable":        ("build/top_1500/final.v", tie_scan_enable),
+    "top_1500_late_slice_clock":   ("build/top_1500/final.spef", late_slice_clock),
+    "top_1500_net_unextracted":    ("build/top_1500/final.spef", drop_loaded_net),
+    "top_1500_slice_raised":       ("build/top_1500/final.def", raise_slice),
+    "top_1500_slvt":               ("build/top_1500/final.def", layout_faults.to_slvt),
+    "top_1500_array_lead":         ("build/top_1500/reports/11_eco.hierarchy.rpt", short_array_lead),
+    "slice_1500_gate_inputs":      ("build/slice_1500/final.v", swap_and_or_inputs),
+    "slice_1500_drain_inverted":   ("build/slice_1500/final.v", invert_port("drn_out_word[0]")),
+    "slice_1500_slvt":             ("build/slice_1500/final.def", layout_faults.to_slvt),
+    "slice_1500_hold_names":       ("build/slice_1500/final.def", layout_faults.hold_names),
+    "slice_1500_array_slvt":       ("build/slice_1500/final.def", slvt_array_register),
+    "slice_1500_setup":            ("build/slice_1500/reports/11_eco.summary.rpt", negative_setup),
+    "slice_1500_router":           ("build/slice_1500/reports/11_eco.check.rpt", router_violation),
 }
 
 
