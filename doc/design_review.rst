@@ -153,3 +153,55 @@ C6    CI took about 40 minutes against its aim of     minor     The function che
                                                                 The own checks run as four jobs side by side    ``2c52ee9``
                                                                 (11.6 minutes, 27 one by one).
 ====  ==============================================  ========  ==============================================  ========================
+
+4. Findings on the 1.50 GHz grade
+=================================
+
+The budgets of the 1.50 GHz grade (specification, section 14) were reviewed
+at 666 ps against the paths and budgets of the released design. The
+following table gives each finding with its severity, its fix and the run
+that covers it. None of these runs has been made yet, so each is marked
+open.
+
+====  ==============================================  ========  ==============================================  ========================
+Id    Failing case                                    Severity  Fix                                             Covered by
+====  ==============================================  ========  ==============================================  ========================
+G1    The port budgets outside the unit were first    serious   The outside budgets stay at 320, 360, 320 and   sign-off of
+      scaled with the period, although the chip                 290 ps, which leaves 325, 285, 325 and 355 ps   ``tasu_top_1500``,
+      floorplan and its wires stay as they are and              inside (specification, section 14.3.1). The     ``runs/release_1_2.rst``
+      the 360 ps of the shaded return is mostly wire            path from the ``shd_*`` pins into the return    (open)
+      from a distant shader. With 336 ps outside,               buffer's arrival register, at most 301.6 ps in
+      the top would close ``shd_rgba`` to                       the release, must gain up to 17 ps.
+      666 - 336 - 21 = 309 ps inside, and across the
+      boundary the path would take
+      360 + 309 + 21 = 690 ps against 666 ps, 24 ps
+      short and seen by neither level's sign-off.
+      ``frag_*`` and ``tag_*`` would lose 21 ps in
+      the same way and ``drn_*`` 19 ps.
+G2    With the array clock lead window of release     serious   The window is 70 to 85 ps at SS with a lead of  array clock branches in
+      1.1 (40 to 90 ps at SS) and its read allowance            at least 38 ps at FF, and the read allowance    the top's clock report,
+      of 30 ps, the slice's array budgets at 666 ps             is 15 ps. The slice gets 297 ps for read data   sign-off of
+      are 252 ps for read data and 392 ps for                   and 397 ps for address and write, about 15 ps   ``tasu_slice_1500`` and
+      address and write, 644 ps in all. The released            more than the released paths on each            ``tasu_top_1500`` (open)
+      paths take 281.2 ps on reads and about 381.7              (specification, section 14.3.3).
+      ps on the write mask of ``u_kd0_7``, 18.9 ps
+      more. Moving the lead trades one budget for
+      the other, since their sum depends only on the
+      width of the window.
+G3    Hold into the arrays at FF was derived for RVT  minor     The lead at FF is at least 38 ps, which gives   hold at FF in the
+      scan flops, with about 31 ps of clock to                  38 + 21.8 - 50 - 8 = +1.8 ps. A register that   sign-off of
+      output. An SLVT scan flop on the peel's select            drives an array pin takes SLVT only where its   ``tasu_top_1500``,
+      register, which drives the write pins of                  hold into the array is shown.                   cell-mix check (open)
+      ``kd0``, ``kd1`` and ``kt``, gives about 21.8
+      ps, so at the release's FF lead of 30 ps the
+      hold margin is 30 + 21.8 - 50 - 8 = -6.2 ps
+      before the wire.
+====  ==============================================  ========  ==============================================  ========================
+
+The estimates behind the rest of the grade held. Every path of
+specification section 14.5 loses 48 ps. The hop between slices fits once its
+two sides are split again within 642 ps. The arrays' own windows at the top
+keep +32.6 ps on writes and +47.3 ps on reads at 666 ps. The pass answer
+stays within 22 cycles. The static drop is about 1.57% of the top's 2.0%,
+with 11.47 mW for each array, and about 0.47% of the slice's 1.0%. The idle
+ratio comes to about 12% with a quarter of the cells in SLVT.

@@ -972,3 +972,259 @@ on the released top's routed database, routes only the five nets whose pins
 change, and extracts the result. The figures of the change are in
 ``runs/eco1.rst`` and in the document *Translucency auto-sort unit
 integration datasheet*, section 13. The slice is not changed.
+
+14. Speed grade 1.50 GHz
+========================
+
+14.1 Grade
+----------
+
+Release 1.2 holds two speed grades of the unit. The 1.40 GHz grade is
+release 1.1 as it is, and make still rebuilds it. The 1.50 GHz grade runs at
+666 ps at SS, 0.63 V, 100 C. It has the function of release 1.1, with a pass
+limit of 16 after reset, and the same 40 arrays. Its outlines, pins, pin
+order and layers are those of release 1.1 at both levels, so that chip
+integration can take either grade into the same floorplan. Only the base
+layers differ, because synthesis, placement, the Vt mix, the clock trees and
+the routing are redone at the new clock.
+
+The levels and files of the grade are named as in the following table. The
+top of the grade is built on the slice of the grade.
+
+===================  ============================================================
+Item                 Name
+===================  ============================================================
+Levels               ``tasu_slice_1500`` and ``tasu_top_1500``
+Configurations       ``signoff/tasu_slice_1500.toml`` and
+                     ``signoff/tasu_top_1500.toml``, each including its limits
+                     file (``signoff/tasu_slice_1500.limits.toml``,
+                     ``signoff/tasu_top_1500.limits.toml``)
+Build folders        ``build/slice_1500`` and ``build/top_1500``
+Constraints          ``constraints/tasu_slice_1500.func.sdc``,
+                     ``constraints/tasu_slice_1500.shift.sdc``,
+                     ``constraints/tasu_top_1500.func.sdc``,
+                     ``constraints/tasu_top_1500.shift.sdc``
+Settings             ``flow/tasu_slice_1500.mk`` and ``flow/tasu_top_1500.mk``,
+                     read after those of the level
+Make targets         ``STAGE-slice_1500`` and ``STAGE-top_1500``, for example
+                     ``make route-top_1500``
+Sources              the released RTL with ``eco/eco1_rtl.patch`` and
+                     ``eco/eco1_bench.patch`` applied to a copy in
+                     ``build/slice_1500/src`` and ``build/top_1500/src``
+===================  ============================================================
+
+14.2 Targets of the grade
+-------------------------
+
+The targets of the grade are those of the unit at the new period. They are
+listed in the following table, with the basis of each.
+
+========================  ==================================  ========================================
+Target                    Limit                               Basis
+========================  ==================================  ========================================
+Clock period              666 ps in ``func`` at SS, 0.63 V,   1.50 GHz
+                          100 C
+Setup                     21 ps of uncertainty and 5% OCV     as at 1.40 GHz
+Hold                      at FF, 8 ps of uncertainty          as at 1.40 GHz
+Scan shift                10 ns in ``shift``                  as at 1.40 GHz
+Skew between neighbours   112 ps at most                      120 ps scaled with the period, to whole
+                                                              ps (120 x 666 / 714 = 111.9)
+Hold buffer area          under 7% of cell area               as at 1.40 GHz
+SLVT cells                25% of cells at most                as at 1.40 GHz
+Static IR drop            1.0% in the slice and 2.0% in the   each SRAM taken as 3.22 mW
+                          top, each rail                      (3 mW x 714 / 666)
+Idle power                15% of full load at most            as at 1.40 GHz
+Throughput                ``frag_rate_pct`` and               as at 1.40 GHz
+                          ``blend_rate_pct`` as in section
+                          11.2
+Pass answer               within 22 cycles of the last quad   as at 1.40 GHz
+Cells                     52,800 in the slice and 22,000 in   twice the 26,400 and 11,000 cells of
+                          the top, at most                    section 1
+Die area                  6,915 um2 for the slice and         the outlines of release 1.0 (section 12)
+                          109,760 um2 for the top, at most
+========================  ==================================  ========================================
+
+14.3 Derived budgets
+--------------------
+
+The budgets of the grade follow from its period and the quantities of
+sections 5, 7 and 11.
+
+14.3.1 Port budgets of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets outside the unit keep their values in picoseconds, because
+the chip floorplan and its wires do not change with the grade, and the
+360 ps of the shaded return is mostly wire from a distant shader. The unit
+takes the rest of the period after the 21 ps of setup uncertainty, as the
+following table gives. The budgets count from the mean clock arrival at the
+port registers, as in section 11.3.
+
+===================  =====  ====  ============  =============
+Ports                Edge   Dir   Outside (ps)  Inside (ps)
+===================  =====  ====  ============  =============
+``frag_*``           west   in    320           325
+``frag_*``           west   out   320           325
+``shd_*``            west   in    360           285
+``shd_credit``       west   out   360           285
+``tag_*``            west   out   320           325
+``tag_credit``       west   in    320           325
+``drn_*``            east   out   290           355
+``scan_*``           north  both  3,000         6,979 (shift)
+===================  =====  ====  ============  =============
+
+14.3.2 Chain hop between slices
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A hop between neighbouring slices must fit its crossing side, its short
+side, the 5 ps of wire across the channel and the 40 ps of planned skew into
+one period with the uncertainty (section 11.4). The grade leaves no spare on
+the hop, so the two sides share 666 + 21 - 5 - 40 = 642 ps. They are split
+6 to 5 as at 1.40 GHz, where 660 ps gave 360 and 300 ps. The crossing side
+takes 350 ps (642 x 6 / 11, rounded down to whole ps) and the short side the
+remaining 292 ps.
+
+14.3.3 Array clock lead
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The arrays do not get faster with the grade. The slice's budgets for array
+read data and for array address and write data follow from the lead of the
+array clocks over the slice's registers at SS. Read data comes 384 ps after
+the array's clock and crosses 40 ps of wire in the top, and a read allowance
+is kept in hand. Address and write data need 80 ps of setup after up to
+100 ps of wire in the top, with 4 ps in hand (section 11.4). The budgets are
+given by the following formulas.
+
+::
+
+   read  = period - (384 + 40 - lead_min + read_allowance)
+   write = period - (80 + 100 + lead_max + 4)
+
+At 714 ps, with a lead of 40 to 90 ps and an allowance of 30 ps, they give
+the 300 and 440 ps of section 11.4. Kept at 666 ps, that window would leave
+252 and 392 ps, 644 ps together, while the released paths take about 663 ps.
+Moving the lead only trades one budget for the other, because their sum
+depends on the width of the window alone. The grade therefore narrows
+the window to 70 to 85 ps at SS, with a lead of at least 38 ps at FF and a
+read allowance of 15 ps.
+
+The figures of the grade's window are given in the following table. They
+rest on the SRAM views of section 5 and are estimates.
+
+==============================  ============================  ========================================
+Path                            Derivation (ps)               Result
+==============================  ============================  ========================================
+Read data to the slice at SS    666 - (384 + 40 - 70 + 15)    297 ps for the slice
+Address and write at SS         666 - (80 + 100 + 85 + 4)     397 ps for the slice
+Hold into the SRAM at FF        38 + 21.8 - 50 - 8            1.8 ps from an SLVT scan flop, before
+                                                              the wire and logic of the launching path
+==============================  ============================  ========================================
+
+The lead at FF covers the arrays' hold time of 50 ps even from an SLVT scan
+flop, whose clock to output at FF is about 21.8 ps against the 31 ps of the
+RVT flop in section 7. The other terms are those of section 7.
+
+14.3.4 Port budgets of the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets of the slice at the grade are given in the following table
+as in section 11.4, with the time inside the slice and the port delay of the
+constraints as the rest of the period. The same internal budgets hold in
+mode ``shift``.
+
+=======================  =======================================  =====  ===========  ===========
+Group                    Ports                                    Dir    Inside (ps)  Delay (ps)
+=======================  =======================================  =====  ===========  ===========
+Chain inputs, west       ``frag_in_word``, ``shd_in_word``,       in     292          374
+                         ``drn_in_word``
+Chain input, east        ``tag_in_word``                          in     350          316
+Chain outputs, east      ``frag_out_word``, ``shd_out_word``,     out    350          316
+                         ``drn_out_word``
+Chain output, west       ``tag_out_word``                         out    292          374
+SRAM address and write   ``*_ren``, ``*_raddr``, ``*_wen``,       out    397          269
+                         ``*_waddr``, ``*_wdata``, ``*_wmask``
+SRAM read data           ``*_rdata``                              in     297          369
+Pass result and scan     ``pass_found``, ``scan_out``             out    260          406
+Reset and scan           ``rst_n``, ``scan_en``, ``scan_in``      in     260          406
+Position                 ``slice_id``                             in     616          50
+=======================  =======================================  =====  ===========  ===========
+
+The constraints compute every figure of this table in
+``constraints/tasu_slice.common.tcl``, from the period, the spare of the
+hop, the lead window and the read allowance that the files of each grade
+set, so no budget is entered by hand.
+
+14.4 Vt plan
+------------
+
+Synthesis maps the grade to LVT and RVT cells, and SLVT cells are allowed
+in layout only where timing repair needs them. SLVT goes only to the
+endpoints that need it, because SLVT cells leak far more than LVT ones and
+leakage weighs more in the idle window than at full load. Every SLVT cell
+therefore raises the idle ratio, which was 10.3% at release 1.0. Faster
+paths also need more hold buffers, which took 4.44% of the cell area at
+release 1.0 against the limit of 7%. Both figures come from the project's
+own checks of release 1.0 (``scripts/idle_power.tcl`` and
+``scripts/cell_mix.tcl``).
+
+A register that drives an array pin takes SLVT only where its hold into the
+array is shown. The lead of 38 ps at FF leaves such a register 1.8 ps before
+its wire and logic (section 14.3.3). The measured SLVT share, leakage and
+hold-cell figures of the grade are given in section 14.6.
+
+14.5 Margins that the grade loses
+---------------------------------
+
+The grade loses 48 ps a cycle against the margins of release 1.0 at SS
+that the following table gives, with the plan for each path. Slacks are in
+picoseconds.
+
+======  =========================  ==============  ==================  ==============================
+Level   Path                       Slack at        At 666 ps,          Plan
+                                   714 ps          unchanged
+======  =========================  ==============  ==================  ==============================
+Slice   blend lane multiplier      +15.0           -33                 SLVT and sizing on the lane's
+        into ``out_color``                                             critical stage, otherwise the
+                                                                       multiplier's stages rebalanced
+                                                                       in the RTL at the same latency
+Slice   peel compare and select,   above +15       unknown             stays one cycle, with SLVT on
+        a one-cycle loop                                               the loop and a parallel-prefix
+                                                                       compare wherever the structure
+                                                                       from synthesis is slower
+Slice   array read inputs          +18.8 against   budget falls to     array clock lead moved and the
+                                   a 300 ps        252 ps              slice's array budgets split
+                                   budget                              again (section 14.3.3)
+Top     blend issue mask into the  +31.4           -17                 SLVT and sizing, then
+        return buffer head                                             placement of the two units
+                                                                       side by side
+Top     ``shd_*`` pins into the    at least +31.4  285 ps inside, up   arrival register and port
+        return buffer's arrival    with 333 ps     to 17 ps short      buffers placed at the pins,
+        register                   inside                              SLVT on the path
+Top     arrays, write and read     +80.6, +95.3    +32, +47            lead window narrowed (section
+                                                                       14.3.3)
+Slice   hop between neighbours     30 ps spare     360 + 300 + 5 + 40  both sides of the hop split
+                                                   = 705 ps against    again for 666 + 21 ps (section
+                                                   687 ps              14.3.2)
+======  =========================  ==============  ==================  ==============================
+
+14.6 Measured figures of the grade
+----------------------------------
+
+The figures of the grade measured on the layouts of both levels are given in
+the following table. Timing, drop and power come from the sign-off runs of
+``tasu_slice_1500`` and ``tasu_top_1500`` on the layouts of commit
+``3c02073`` (``runs/grade_1500_trial.rst``), cell mix and idle ratio from
+``scripts/grade_checks.sh 1500`` on the same layouts.
+
+==========================  ==========  ==========  ================================
+Figure                      Slice       Top         Run
+==========================  ==========  ==========  ================================
+Setup slack, SS, ``func``   +11.1 ps    +12.7 ps    sign-off, slack
+Hold slack, FF              +6.1 ps     +1.4 ps     sign-off, slack
+SLVT share of cells         0.85%       0.85%       ``scripts/cell_mix.tcl``, all levels
+Leakage power at TT         0.030 mW    5.17 mW     sign-off, power
+Hold buffer area            4.28%       5.25%       ``scripts/cell_mix.tcl``
+Idle ratio                  10.8%       10.8%       ``scripts/idle_power.tcl``, whole unit
+Static IR drop              0.55%       1.57%       sign-off, ir
+Cells placed                36,605      20,574      sign-off, placement
+==========================  ==========  ==========  ================================
