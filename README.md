@@ -22,6 +22,37 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 [doc/interface.rst](doc/interface.rst), what chip integration needs is in
 [doc/integration.rst](doc/integration.rst), and the reviews are in [doc/design_review.rst](doc/design_review.rst).
 
+## The 1.50 GHz grade (release 1.2, in progress)
+
+The grade runs the function of release 1.1 at 666 ps at SS in the outlines and pins of release 1.1, built from
+the released RTL with `eco1`'s patches in `build/slice_1500` and `build/top_1500` (`make route-top_1500`,
+`make handoff-1500`; specification section 14, run record [runs/grade_1500_trial.rst](runs/grade_1500_trial.rst)).
+
+![Routed top level of the 1.50 GHz grade](runs/images/top_1500_routed.png)
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Setup at SS, slice / top | 666 ps, slack >= 0 | +11.1 ps / +12.7 ps | sign-off of the layouts of `3c02073`, slack |
+| Hold at FF, slice / top | slack >= 0 | +6.1 ps / +1.4 ps | same runs, slack |
+| Array clock lead | SS 70 to 85 ps, FF at least 38 ps | SS 76.0 to 81.7 ps, FF 44.0 ps | `scripts/flow_gate.py top_1500` |
+| Flat timing, func | slack >= 0 | setup +5.6 ps, hold +0.8 ps | `scripts/grade_checks.sh 1500` |
+| Skew between neighbours | 112 ps | 16.0 ps | `scripts/grade_checks.sh 1500` |
+| Hold cells / SLVT cells | under 7% / at most 25% | 4.35% / 0.85% in all | `scripts/cell_mix.tcl` |
+| Static IR drop, slice / top | 1.0% / 2.0% | 0.55% / 1.57% | sign-off, ir |
+| Idle power / full load | at most 15% | 10.8% | `scripts/idle_power.tcl` |
+| Pins, pin order, outline | as release 1.1 | 0 changes at both levels | sign-off, frozen |
+
+Status of the grade, from the runs on the layouts of commit `3c02073`: `signoff run` on `tasu_slice_1500`
+ended `SIGNOFF PASS` (28 passed, with `--record`); on `tasu_top_1500` every check passed but `record`, which
+had no row yet (30 passed). Open: the top's run with `--record`; the planted faults of both grade
+configurations have not yet run in a `--release` run; `make signoff` from a clean checkout with the grade and
+the `--release` runs of release 1.2 have not been made; the grade's own check `floorplan_slice` misses the
+release's sizing targets (starting utilization 65.5% against 62 +- 1%, placed 71.9% against the placer's
+density of 70%), because the grade keeps the released outline and synthesizes more cells at 666 ps; CI does
+not yet build the grade, and the equivalence runs of the grade's netlists (`make equiv-slice_1500`,
+`make equiv-top_1500`) have not been run; the hand-off of the grade (`make handoff-1500`) has not been
+checked. Release 1.1 rebuilds unchanged (netlists, DEFs, SPEF and views compared byte for byte).
+
 ## What changed from release 1.0
 
 - Function: after reset the pass limit of a tile is 16, as after a configuration word of 0; release 1.0 had 8.
