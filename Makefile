@@ -470,24 +470,32 @@ handoff-folder: $(foreach entry,$(HANDOFF_FILES),$(call handoff_source,$(entry))
 endif
 
 checks: handoff handoff-1.0 handoff-1500
+	@$(MAKE) --no-print-directory own-checks
+
+# The own checks of the built levels, which run no stage of the flow.
+own-checks:
 	scripts/layout_checks.sh
 	scripts/eco_checks.sh $(RELEASE_ECO)
 	scripts/grade_checks.sh 1500
 
 # The runs write their figures to runs/signoff.csv, which is committed with
 # the run records. A top's run needs a passed run of its slices, so the two
-# slices run first, side by side, and then the three tops, each at a pinned
-# number of threads.
+# slices run first, side by side and beside the own checks (at most 6
+# threads), and then the three tops, side by side, each at a pinned number of
+# threads. A failed check or run stops none of the others; make signoff fails
+# if any failed.
 SLICE_SIGNOFFS := tasu_slice tasu_slice_1500
 TOP_SIGNOFFS   := tasu_top tasu_top_$(RELEASE_ECO) tasu_top_1500
-SLICE_SIGNOFF_CORES ?= 7
+SLICE_SIGNOFF_CORES ?= 4
 TOP_SIGNOFF_CORES   ?= 5
 
-.PHONY: $(addprefix signoff-,$(SLICE_SIGNOFFS) $(TOP_SIGNOFFS))
+.PHONY: own-checks $(addprefix signoff-,$(SLICE_SIGNOFFS) $(TOP_SIGNOFFS))
 
-signoff: checks
-	@$(MAKE) --no-print-directory -j 2 --output-sync=target $(addprefix signoff-,$(SLICE_SIGNOFFS))
-	@$(MAKE) --no-print-directory -j 3 --output-sync=target $(addprefix signoff-,$(TOP_SIGNOFFS))
+signoff: handoff handoff-1.0 handoff-1500
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=target own-checks $(addprefix signoff-,$(SLICE_SIGNOFFS)) || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=target $(addprefix signoff-,$(TOP_SIGNOFFS)) || status=1; \
+	exit $$status
 
 $(addprefix signoff-,$(SLICE_SIGNOFFS)): signoff-%:
 	signoff run signoff/$*.toml -j $(SLICE_SIGNOFF_CORES) --record
