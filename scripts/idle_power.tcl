@@ -229,22 +229,26 @@ foreach window {load idle} {
   if {![regexp {unannotated\s+(\d+)} $annotation -> unannotated]} {
     set unannotated 0
   }
-  # Spare cells (spare_*) leave their outputs open for a later change. Such a
-  # pin has no net and so no activity, and is left out of the count.
-  set open_spare_pins 0
+  # A pin with no net has no activity to read: the outputs that spare cells
+  # (spare_*) leave open for a later change, and an output that synthesis
+  # left unused, such as the inverted carry (CON) of a half adder. Such pins
+  # are left out of the count; every other pin without activity is listed.
+  set open_pins 0
+  set missing {}
   with_output_to_variable listing { report_activity_annotation -report_unannotated }
   foreach line [split $listing "\n"] {
-    if {[regexp {^\s*(\S*spare_\S+)\s*$} $line -> name]} {
-      set pin [get_pins -quiet $name]
-      if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
-        incr open_spare_pins
-      }
+    if {![regexp {^\s*(\S+/\S+)\s*$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+      incr open_pins
+      continue
     }
+    lappend missing "no activity: $name"
   }
-  set unannotated [expr {$unannotated - $open_spare_pins}]
+  set unannotated [expr {$unannotated - $open_pins}]
   set annotated_pins($window) $annotated
   figure "$window pins with activity" "$annotated of [expr {$annotated + $unannotated}]" "all" \
-    [expr {$annotated > 0 && $unannotated == 0}]
+    [expr {$annotated > 0 && $unannotated == 0}] $missing
 
   # A window whose clock does not run at the constraint's period is not the
   # window that the run meant.
