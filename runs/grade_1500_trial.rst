@@ -115,3 +115,35 @@ slice are the layouts that went on to sign-off; the routed top
 are kept with this record. The first sign-off run of the slice passed every
 check but the record, which had no row for the grade yet (setup +11.1 ps,
 hold +6.1 ps).
+
+Placer density of the slice
+===========================
+
+On those layouts the grade's own floorplan check missed its placed
+utilization: the repaired slice filled 71.9% of the core, against the
+placer's target density of 70% that the slice of release 1.0 was sized for.
+The grade keeps that core (section 14.1 of the specification) and synthesizes
+28,504 cells at 666 ps, which fill it to 65.5% after scan, so that repair at
+the new clock adds about seven points. The grade's slice therefore places at
+a target density of 0.74 (``flow/tasu_slice_1500.mk``), above its repaired
+figure. Both levels were run again with it (commit ``2798810``, 6 threads for
+the slice and 8 for the top); the flow's figures are given in the following
+table.
+
+=====  ================  ========  ========  =======  ======  =====  ==============  =========
+Level  Density           Placed    Setup at  Setup    Hold    Hold   Lead at SS      Lead at
+                         utiliz.   place     routed   FF      cells  (ps)            FF (ps)
+                                   (ps)      (ps)     (ps)
+=====  ================  ========  ========  =======  ======  =====  ==============  =========
+slice  0.70              71.9%     -109.6    +5.1     +5.9    4.2%   -               -
+slice  0.74              72.5%     -120.5    +8.6     +7.0    4.1%   -               -
+top    on slice at 0.70  -         -         +11.9    +1.7    5.3%   76.0 to 81.7    44.0
+top    on slice at 0.74  -         -         +10.4    +2.3    5.0%   73.7 to 82.6    46.4
+=====  ================  ========  ========  =======  ======  =====  ==============  =========
+
+The denser global placement starts further from timing (setup TNS at
+placement -5,518 ps against -1,496 ps), and repair closes it with 20 more
+cells; the routed slice ends 3.5 ps better in setup. The SLVT share is 0.9%
+in the slice and 1.0% in the top (0.8% and 2.2% before). Detailed routing
+ended with no violation at both levels. These layouts replace those of
+``3c02073`` for the sign-off of the grade.
