@@ -54,3 +54,9 @@ top_signoff_clean_checkout,top,signoff,31.4,0,1.7,,0,3154.7,9bf58c1
 top_eco1_signoff_clean_checkout,top,signoff,31.4,0,1.7,,0,3154.7,9bf58c1
 slice_signoff_release_1_1,slice,signoff,15.0,0,7.3,,0,4823.5,9bf58c1
 top_eco1_signoff_release_1_1,top,signoff,31.4,0,1.7,,0,3154.7,9bf58c1
+slice_1500_density_074,slice_1500,route,8.6,0,7.0,,0,5001.1,2798810
+top_1500_on_slice_074,top_1500,route,10.4,0,2.3,,0,3108.4,2798810
+slice_signoff_9b55ee0,slice,signoff,15.0,0,7.3,,0,4823.5,9b55ee0
+slice_1500_signoff_9b55ee0,slice_1500,signoff,12.4,0,6.3,,0,5002.8,9b55ee0
+top_1500_signoff_9b55ee0,top_1500,signoff,15.4,0,0.8,,0,3178.7,9b55ee0
+slice_1500_signoff_release_candidate,slice_1500,signoff,12.4,0,6.3,,0,5002.8,9b55ee0

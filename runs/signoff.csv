@@ -11,7 +11,7 @@ tasu_slice,cell_area_um2,4823.55
 tasu_slice,core_area_um2,6523.94
 tasu_slice,die_area_um2,6914.8
 tasu_slice,excepted_endpoints,0
-tasu_slice,exceptions,2
+tasu_slice,exceptions,1
 tasu_slice,hold_slack_ns,0.007277
 tasu_slice,period_ns,0.714
 tasu_slice,power_mw,9.27688
@@ -27,18 +27,18 @@ tasu_slice_1500,bench_idle_end_ns,16309.3
 tasu_slice_1500,bench_idle_start_ns,15627.4
 tasu_slice_1500,bench_load_end_ns,13458.2
 tasu_slice_1500,bench_load_start_ns,1078.59
-tasu_slice_1500,cell_area_um2,5017.65
+tasu_slice_1500,cell_area_um2,5002.84
 tasu_slice_1500,core_area_um2,6523.94
 tasu_slice_1500,die_area_um2,6914.8
 tasu_slice_1500,excepted_endpoints,0
 tasu_slice_1500,exceptions,1
-tasu_slice_1500,hold_slack_ns,0.006139
+tasu_slice_1500,hold_slack_ns,0.006256
 tasu_slice_1500,period_ns,0.666
-tasu_slice_1500,power_mw,10.107
-tasu_slice_1500,setup_slack_ns,0.011073
+tasu_slice_1500,power_mw,10.0366
+tasu_slice_1500,setup_slack_ns,0.012352
 tasu_slice_1500,synth_cells,28504
 tasu_slice_1500,timed_endpoints,24780
-tasu_slice_1500,wire_length_um,202165
+tasu_slice_1500,wire_length_um,200707
 tasu_top,bench_blend_lanes,2
 tasu_top,bench_blend_rate_pct,99.07
 tasu_top,bench_cycles,24489
@@ -60,6 +60,27 @@ tasu_top,setup_slack_ns,0.03141
 tasu_top,synth_cells,11078
 tasu_top,timed_endpoints,57092
 tasu_top,wire_length_um,364562
+tasu_top_1500,bench_blend_lanes,2
+tasu_top_1500,bench_blend_rate_pct,99.07
+tasu_top_1500,bench_cycles,24489
+tasu_top_1500,bench_frag_rate_pct,99.69
+tasu_top_1500,bench_idle_end_ns,16309.3
+tasu_top_1500,bench_idle_start_ns,15627.4
+tasu_top_1500,bench_load_end_ns,13458.2
+tasu_top_1500,bench_load_start_ns,1078.59
+tasu_top_1500,blend_rate_of_target_pct,99.07
+tasu_top_1500,cell_area_um2,3178.69
+tasu_top_1500,core_area_um2,106608
+tasu_top_1500,die_area_um2,109758
+tasu_top_1500,excepted_endpoints,0
+tasu_top_1500,exceptions,1
+tasu_top_1500,hold_slack_ns,0.000782
+tasu_top_1500,period_ns,0.666
+tasu_top_1500,power_mw,549.67
+tasu_top_1500,setup_slack_ns,0.015441
+tasu_top_1500,synth_cells,11065
+tasu_top_1500,timed_endpoints,57092
+tasu_top_1500,wire_length_um,366452
 tasu_top_eco1,bench_blend_lanes,2
 tasu_top_eco1,bench_blend_rate_pct,99.07
 tasu_top_eco1,bench_cycles,24489
