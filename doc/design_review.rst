@@ -169,7 +169,7 @@ Id    Failing case                                    Severity  Fix             
 G1    The port budgets outside the unit were first    serious   The outside budgets stay at 320, 360, 320 and   sign-off of
       scaled with the period, although the chip                 290 ps, which leaves 325, 285, 325 and 355 ps   ``tasu_top_1500``,
       floorplan and its wires stay as they are and              inside (specification, section 14.3.1). The     ``runs/release_1_2.rst``
-      the 360 ps of the shaded return is mostly wire            path from the ``shd_*`` pins into the return    (open)
+      the 360 ps of the shaded return is mostly wire            path from the ``shd_*`` pins into the return    (passed)
       from a distant shader. With 336 ps outside,               buffer's arrival register, at most 301.6 ps in
       the top would close ``shd_rgba`` to                       the release, must gain up to 17 ps.
       666 - 336 - 21 = 309 ps inside, and across the
@@ -182,7 +182,7 @@ G2    With the array clock lead window of release     serious   The window is 70
       1.1 (40 to 90 ps at SS) and its read allowance            at least 38 ps at FF, and the read allowance    the top's clock report,
       of 30 ps, the slice's array budgets at 666 ps             is 15 ps. The slice gets 297 ps for read data   sign-off of
       are 252 ps for read data and 392 ps for                   and 397 ps for address and write, about 15 ps   ``tasu_slice_1500`` and
-      address and write, 644 ps in all. The released            more than the released paths on each            ``tasu_top_1500`` (open)
+      address and write, 644 ps in all. The released            more than the released paths on each            ``tasu_top_1500``
       paths take 281.2 ps on reads and about 381.7              (specification, section 14.3.3).
       ps on the write mask of ``u_kd0_7``, 18.9 ps
       more. Moving the lead trades one budget for
@@ -191,12 +191,21 @@ G2    With the array clock lead window of release     serious   The window is 70
 G3    Hold into the arrays at FF was derived for RVT  minor     The lead at FF is at least 38 ps, which gives   hold at FF in the
       scan flops, with about 31 ps of clock to                  38 + 21.8 - 50 - 8 = +1.8 ps. A register that   sign-off of
       output. An SLVT scan flop on the peel's select            drives an array pin takes SLVT only where its   ``tasu_top_1500``,
-      register, which drives the write pins of                  hold into the array is shown.                   cell-mix check (open)
-      ``kd0``, ``kd1`` and ``kt``, gives about 21.8
+      register, which drives the write pins of                  hold into the array is shown.                   cell-mix check,
+      ``kd0``, ``kd1`` and ``kt``, gives about 21.8                                                             ``array_drivers.tcl``
       ps, so at the release's FF lead of 30 ps the
       hold margin is 30 + 21.8 - 50 - 8 = -6.2 ps
       before the wire.
 ====  ==============================================  ========  ==============================================  ========================
+
+Rows G1 to G3 were covered by the runs on the layouts of commit
+``9b55ee0`` (``runs/release_1_2.rst``): the sign-off of ``tasu_top_1500``
+passed with the port budgets of G1 (hold at FF +0.8 ps on ``shd_rgba[5]``
+into the return buffer, setup at SS +15.4 ps), and that of
+``tasu_slice_1500`` with the array budgets of G2 (setup at SS +12.4 ps); the
+top's clock report gives leads of 73.7 to 82.6 ps at SS and at least 46.4 ps
+at FF; for G3, ``scripts/array_drivers.tcl`` finds no SLVT register on an
+array pin of the grade's slice, and the top's sign-off passed hold at FF.
 
 The estimates behind the rest of the grade held. Every path of
 specification section 14.5 loses 48 ps. The hop between slices fits once its

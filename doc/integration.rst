@@ -534,3 +534,89 @@ A view is rebuilt by running ``make handoff`` again after a change of its
 sources, which reruns the stages from the first one that is out of date. One
 stage is run with ``make STAGE-LEVEL``, for example ``make views-top``, and
 the change with ``make eco1``, which builds the released top first.
+
+16. The 1.50 GHz grade (release 1.2)
+====================================
+
+Release 1.2 holds two grades of the unit. The 1.40 GHz grade is release 1.1
+as it is, and the sections above describe it. The 1.50 GHz grade runs at 666
+ps at SS, 0.63 V, 100 C, with the function of release 1.1 (pass limit 16
+after reset), and takes the place of the 1.40 GHz grade in the same chip
+floorplan. ``make handoff-1500`` builds it and writes its views to
+``build/handoff_1500/``, with the files of section 15 and a manifest that
+names release 1.2, the grade and the commit. Its figures below come from the
+sign-off runs of ``tasu_slice_1500`` and ``tasu_top_1500`` and the own checks
+(``scripts/grade_checks.sh 1500``) on the layouts of commit ``9b55ee0``
+(``runs/release_1_2.rst``).
+
+16.1 What stays as in release 1.1
+---------------------------------
+
+- Outlines, pins, pin order, pin layers and the place of every pin at both
+  levels: the sign-off's ``[frozen]`` check of each grade level against
+  release 1.1's DEF found 0 changes. The top's LEF is byte for byte that of
+  release 1.1. The slice's LEF differs only by two obstruction rectangles
+  over the whole slice on the implant layers ``SLVTN`` and ``SLVTP``, since
+  the grade's slice holds SLVT cells; its pins, outline and metal
+  obstructions are those of release 1.1.
+- The 40 arrays, their places and views, the supply pins, the bump pattern
+  and the power grid (sections 5 and 11).
+- The port budgets outside the unit (section 8) in ``func``: 320 ps for
+  ``frag_*`` and ``tag_*``, 360 ps for ``shd_*`` and 290 ps for ``drn_*``, and
+  3,000 ps in ``shift``. The shift clock stays at 10 ns.
+- Reset (section 9), scan ports and the scan structure (section 10): ten
+  chains of 527 registers in each slice, and ten of 497 or 498 at the top
+  (``tools/scan_flush.sh`` in the own checks, which passed on both grade
+  netlists). The spare cells of section 12 stand in both levels.
+
+16.2 What differs
+-----------------
+
+- The clock period in ``func`` is 666 ps, with the same 21 ps of setup and
+  8 ps of hold uncertainty and 5% derating. The inside budgets of the ports
+  are therefore 325 ps for ``frag_*`` and ``tag_*``, 285 ps for ``shd_*`` and
+  355 ps for ``drn_*``.
+- Synthesis, placement, the Vt mix, the clock trees and the routing are
+  those of the grade, so the base layers, the netlists, the parasitics and
+  the Liberty views at SS, TT and FF are new. The top's Liberty and SDC of
+  release 1.1 must not be used with the grade's layout, nor the other way
+  round.
+- The array clock branches lead the slices' registers by 70 to 85 ps at SS
+  and at least 38 ps at FF (release 1.1: 40 to 90 ps and 30 ps). The flow's
+  clock report of the grade's top gives 73.7 to 82.6 ps at SS and 46.4 to
+  51.8 ps at FF.
+- Clock latency, power, leakage and drop are given in the following table
+  against release 1.1.
+
+==============================================  ==============  ==============  ===================
+Figure                                          Release 1.1     1.50 GHz        Run
+                                                (714 ps)        grade (666 ps)
+==============================================  ==============  ==============  ===================
+insertion delay of the unit, SS                 412.3 ps        473.0 ps        top sign-off
+insertion delay of the unit, TT                 303.6 ps        346.6 ps        top sign-off
+insertion delay of the unit, FF                 241.9 ps        274.9 ps        top sign-off
+insertion delay of a slice, SS / TT / FF        234.5 / 172.1   242.1 / 177.6   slice sign-off
+                                                / 137.2 ps      / 140.8 ps
+port registers, furthest from the mean, SS      7.3 ps          19.9 ps         top sign-off
+  (limit 35.7 ps at 714 ps, 33.3 ps at 666 ps)
+clock slew, worst (limit 60 ps)                 33.9 ps         26.5 ps         top sign-off
+power at TT, whole workload                     512.0 mW        549.7 mW        top sign-off
+  of which the 40 arrays                        427.2 mW        538.1 mW        top sign-off
+leakage at TT, top level's cells                not recorded    5.17 mW         top sign-off
+power at TT, one slice                          9.28 mW         10.04 mW        slice sign-off
+static drop of the top, VDD / VSS (limit 2.0%)  1.46 / 1.36%    1.57 / 1.46%    top sign-off
+static drop of the slice (limit 1.0%)           0.43%           0.39%           slice sign-off
+hold at FF, ``shd_rgba`` into the return        +1.7 ps         +0.8 ps         top sign-off
+  buffer's arrival register
+==============================================  ==============  ==============  ===================
+
+The release 1.1 column is that of sections 5 to 8 (top run 7, slice run 5,
+and the changed top's drop in ``runs/release_1_1.rst``). The grade's column
+comes from the record runs of ``tasu_top_1500`` and ``tasu_slice_1500`` on
+``9b55ee0``. The arrays' power at TT grows with the clock, as the kit's view
+and the limits' estimate (3.22 mW at 666 ps) take it. The chip's tree must
+reach the unit's ``clk`` pin earlier than the chip's own registers at the
+other end of the port paths by the grade's insertion delay at each corner,
+as in section 7. Hold at FF from ``shd_rgba`` into the return buffer is the
+thinnest margin of the grade, as of release 1.1; the chip must not let those
+inputs change before the mean clock arrival (section 8).

@@ -1212,19 +1212,26 @@ Slice   hop between neighbours     30 ps spare     360 + 300 + 5 + 40  both side
 
 The figures of the grade measured on the layouts of both levels are given in
 the following table. Timing, drop and power come from the sign-off runs of
-``tasu_slice_1500`` and ``tasu_top_1500`` on the layouts of commit
-``3c02073`` (``runs/grade_1500_trial.rst``), cell mix and idle ratio from
-``scripts/grade_checks.sh 1500`` on the same layouts.
+``tasu_slice_1500`` and ``tasu_top_1500`` with ``--record`` on the layouts of
+commit ``9b55ee0`` (``runs/release_1_2.rst``), cell mix, flat timing and idle
+ratio from ``scripts/grade_checks.sh 1500`` on the same layouts.
 
 ==========================  ==========  ==========  ================================
 Figure                      Slice       Top         Run
 ==========================  ==========  ==========  ================================
-Setup slack, SS, ``func``   +11.1 ps    +12.7 ps    sign-off, slack
-Hold slack, FF              +6.1 ps     +1.4 ps     sign-off, slack
-SLVT share of cells         0.85%       0.85%       ``scripts/cell_mix.tcl``, all levels
-Leakage power at TT         0.030 mW    5.17 mW     sign-off, power
-Hold buffer area            4.28%       5.25%       ``scripts/cell_mix.tcl``
-Idle ratio                  10.8%       10.8%       ``scripts/idle_power.tcl``, whole unit
-Static IR drop              0.55%       1.57%       sign-off, ir
-Cells placed                36,605      20,574      sign-off, placement
+Setup slack, SS, ``func``   +12.4 ps    +15.4 ps    sign-off, slack
+Hold slack, FF              +6.3 ps     +0.8 ps     sign-off, slack
+Flat setup, SS, ``func``    -           +8.6 ps     ``scripts/flat_timing.tcl``, whole
+                                                    unit
+Flat hold, FF, ``func``     -           +3.1 ps     ``scripts/flat_timing.tcl``, whole
+                                                    unit
+SLVT share of cells         0.89%       0.97%       ``scripts/cell_mix.tcl``
+                                                    (0.89% at all levels)
+Leakage power at TT         0.031 mW    5.17 mW     sign-off, power
+Hold buffer area            4.17%       4.95%       ``scripts/cell_mix.tcl``
+Idle ratio                  10.2%       10.2%       ``scripts/idle_power.tcl``, whole
+                                                    unit
+Static IR drop              0.39%       1.57%       sign-off, ir
+Cells synthesized           28,504      11,065      sign-off, size
+Cells placed                36,400      20,891      sign-off, placement
 ==========================  ==========  ==========  ================================
