@@ -16,7 +16,8 @@ checkout of that commit ended `SIGNOFF PASS` for `tasu_slice`, `tasu_top` (the r
 ([runs/release_1_1.rst](runs/release_1_1.rst)). Release 1.0 is commit `2c52ee9`
 ([runs/release_1_0.rst](runs/release_1_0.rst)); make still rebuilds it, and `make handoff-1.0` gathers its
 views. Chip integration takes the views of release 1.1 that `make handoff` writes to `build/handoff/`,
-described in [doc/integration.rst](doc/integration.rst).
+described in [doc/integration.rst](doc/integration.rst). Release 1.2, which adds a 1.50 GHz grade pin-compatible with
+release 1.1, is in progress: its state is given in the next section.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and their rules are in
 [doc/interface.rst](doc/interface.rst), what chip integration needs is in
@@ -26,32 +27,43 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 The grade runs the function of release 1.1 at 666 ps at SS in the outlines and pins of release 1.1, built from
 the released RTL with `eco1`'s patches in `build/slice_1500` and `build/top_1500` (`make route-top_1500`,
-`make handoff-1500`; specification section 14, run record [runs/grade_1500_trial.rst](runs/grade_1500_trial.rst)).
+`make handoff-1500`; specification section 14, integration datasheet section 16, run records
+[runs/grade_1500_trial.rst](runs/grade_1500_trial.rst) and [runs/release_1_2.rst](runs/release_1_2.rst)).
+The figures come from commit `9b55ee0`: CI and then the sign-off runs and own checks in one clone of it
+(record in `runs/release_1_2.rst`).
 
-![Routed top level of the 1.50 GHz grade](runs/images/top_1500_routed.png)
+![Routed top level of the 1.50 GHz grade](runs/images/top_1500_9b55ee0.png)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, slice / top | 666 ps, slack >= 0 | +11.1 ps / +12.7 ps | sign-off of the layouts of `3c02073`, slack |
-| Hold at FF, slice / top | slack >= 0 | +6.1 ps / +1.4 ps | same runs, slack |
-| Array clock lead | SS 70 to 85 ps, FF at least 38 ps | SS 76.0 to 81.7 ps, FF 44.0 ps | `scripts/flow_gate.py top_1500` |
-| Flat timing, func | slack >= 0 | setup +5.6 ps, hold +0.8 ps | `scripts/grade_checks.sh 1500` |
-| Skew between neighbours | 112 ps | 16.0 ps | `scripts/grade_checks.sh 1500` |
-| Hold cells / SLVT cells | under 7% / at most 25% | 4.35% / 0.85% in all | `scripts/cell_mix.tcl` |
-| Static IR drop, slice / top | 1.0% / 2.0% | 0.55% / 1.57% | sign-off, ir |
-| Idle power / full load | at most 15% | 10.8% | `scripts/idle_power.tcl` |
-| Pins, pin order, outline | as release 1.1 | 0 changes at both levels | sign-off, frozen |
+| Setup at SS, slice / top | 666 ps, slack >= 0 | +12.4 ps / +15.4 ps | sign-off, slack |
+| Hold at FF, slice / top | slack >= 0 | +6.3 ps / +0.8 ps (`shd_rgba[5]` into the return buffer) | sign-off, slack |
+| Array clock lead | SS 70 to 85 ps, FF at least 38 ps | SS 73.7 to 82.6 ps, FF 46.4 to 51.8 ps | flow, `11_eco.hierarchy.rpt`; `scripts/flow_gate.py top_1500` |
+| Flat timing across the hierarchy, func / shift | slack >= 0 | setup +8.6 ps, hold +3.1 ps / hold +3.1 ps | `scripts/flat_timing.tcl` in `scripts/grade_checks.sh 1500` |
+| Skew between neighbours | 112 ps | 28.1 ps | `scripts/flat_timing.tcl` |
+| Hold cells, share of cell area | under 7% | slice 4.17%, top 4.95%, all 4.22% | `scripts/cell_mix.tcl` |
+| SLVT cells | at most 25% | slice 0.89%, top 0.97%, all 0.89%; none on an array pin | `scripts/cell_mix.tcl`, `scripts/array_drivers.tcl` |
+| Static IR drop, slice / top | 1.0% / 2.0% | 0.39% / 1.57% VDD, 1.46% VSS | sign-off, ir |
+| Power at TT, slice / whole unit | reported | 10.04 mW / 549.7 mW (538.1 mW in the 40 arrays; leakage of the top's cells 5.17 mW) | sign-off, power |
+| Idle power / full load, standard cells | at most 15% | 10.2% (9.890 of 97.343 mW) | `scripts/idle_power.tcl` |
+| `frag_rate_pct`, `blend_rate_pct` x 2 / `BLEND_LANES` | at least 99 | 99.69, 99.07 (2 lanes) | bench, test=workload |
+| Cells, slice / top (synthesized) | ceilings 52,800 / 22,000 (corrected plan 26,400 / 11,000) | 28,504 / 11,065 (all levels 237,805) | sign-off, size |
+| Ports, pins, pin order, outline | as release 1.1 | 0 changes at both levels | sign-off, frozen |
+| Equivalence of the routed netlists | proved | both levels | `make equiv-slice_1500`, `make equiv-top_1500`, and in CI |
 
-Status of the grade, from the runs on the layouts of commit `3c02073`: `signoff run` on `tasu_slice_1500`
-ended `SIGNOFF PASS` (28 passed, with `--record`); on `tasu_top_1500` every check passed but `record`, which
-had no row yet (30 passed). Open: the top's run with `--record`; the planted faults of both grade
-configurations have not yet run in a `--release` run; `make signoff` from a clean checkout with the grade and
-the `--release` runs of release 1.2 have not been made; the grade's own check `floorplan_slice` misses the
-release's sizing targets (starting utilization 65.5% against 62 +- 1%, placed 71.9% against the placer's
-density of 70%), because the grade keeps the released outline and synthesizes more cells at 666 ps; CI does
-not yet build the grade, and the equivalence runs of the grade's netlists (`make equiv-slice_1500`,
-`make equiv-top_1500`) have not been run; the hand-off of the grade (`make handoff-1500`) has not been
-checked. Release 1.1 rebuilds unchanged (netlists, DEFs, SPEF and views compared byte for byte).
+Status of the grade on commit `9b55ee0`: `signoff run` ended `SIGNOFF PASS tasu_slice_1500` (28 passed) and
+`SIGNOFF PASS tasu_top_1500` (30 passed), both with `--record`, with `[frozen]` ports, pins, pin order and
+outline unchanged from release 1.1 at both levels; `signoff run --release` ended `SIGNOFF PASS
+tasu_slice_1500` (30 passed, planted faults 8 of 8 caught, record 22 of 22). The `--release` run of `tasu_top_1500` had passed every check but its planted faults and record when this work closed, and did not run to its end (`runs/release_1_2.rst`). The grade's own
+checks: `scripts/grade_checks.sh 1500` ended `47 passed, 0 failed` on the same build (71.4 minutes), with every planted fault of its own caught. CI passed on a clean checkout of `037cd94` in 48.0 minutes, beside other runs, so the aim of 30
+minutes on an idle machine was not measured. Open for release 1.2: `make signoff` from a clean checkout of the
+release commit (its run on the candidate stopped when the disk filled); the `--record` runs of `tasu_top` and
+`tasu_top_eco1` and the `--release` run of `tasu_top`; the sign-off figure `exceptions` of the 1.40 GHz levels,
+which reads 1 where release 1.1 recorded 2 because both modes now read the case analysis of `scan_en` from
+one line of the common constraints (the constraints and layouts are otherwise those of release 1.1, and the
+slice's other figures are unchanged); `scripts/eco_checks.sh eco1` on the candidate; the release commit and
+statement. Release 1.1 rebuilds unchanged (58 of 66 kept files byte for byte; the rest are the hand-off
+constraints in text only, the manifests and a file the build no longer writes).
 
 ## What changed from release 1.0
 
@@ -204,8 +216,12 @@ metal-only change in `build/eco1`: the patched copy of the sources, its synthesi
 the changed routed database, its GDS, picture and views. `make equiv-eco1` proves the changed netlist equal to
 the patched RTL. `make checks` runs the project's own checks of both releases (`scripts/layout_checks.sh`,
 four jobs side by side at 12 threads in all, then `scripts/eco_checks.sh eco1`, five jobs at 14 threads), and
-`make signoff` rebuilds every level, the change included, runs those checks and then the sign-off command on
-the slice, the released top and the changed top.
+`make signoff` rebuilds every level, the change and the 1.50 GHz grade included, runs those checks and the
+sign-off of both slices side by side, and then the sign-off of the released top, the changed top and the
+grade's top side by side (`scripts/grade_checks.sh 1500` checks the grade). The grade's levels build with
+`make STAGE-slice_1500` and `make STAGE-top_1500`, and `make handoff-1500` gathers them in
+`build/handoff_1500/`. CI also builds both grade levels through detailed routing, runs the early sign-off on
+them and proves their netlists equal to the RTL.
 
 The project needs the machine's `signoff` command (the sign-off), the team's synthesis, layout, simulation and
 equivalence tools (named, with their versions and the step each runs, in [tools/README.rst](tools/README.rst)),
