@@ -65,9 +65,8 @@ sign-off ``tasu_slice_1500``        ``9b55ee0``  47.0 min  ``SIGNOFF PASS tasu_s
 ``--release``                                              of 8, record 22 of 22 (5 threads)
 ``scripts/grade_checks.sh 1500``    ``9b55ee0``  71.4 min  ``47 passed, 0 failed`` (6 threads, beside the sign-off
                                                            runs)
-sign-off ``tasu_top_1500``          ``9b55ee0``  -         not ended: every check passed but ``faults`` and
-``--release``                                              ``record``, which were still running when this work
-                                                           closed (9 threads)
+sign-off ``tasu_top_1500``          ``9b55ee0``  60.2 min  ``SIGNOFF PASS tasu_top_1500: 32 passed``; faults 6
+``--release``                                              of 6, record 23 of 23 (9 threads)
 ==================================  ===========  ========  ==========================================================
 
 The disk of this machine filled during the first ``make signoff``, with the
@@ -121,6 +120,12 @@ Grade top (record run)::
     SIGNOFF PASS tasu_top_1500: 30 passed; not applicable: antenna,
       rebuilt, faults, record
 
+Grade top (release run)::
+
+    PASS  faults       6 of 6 items passed
+    PASS  record       23 of 23 items passed
+    SIGNOFF PASS tasu_top_1500: 32 passed; not applicable: antenna, rebuilt
+
 
 
 4. Release 1.1 in this commit
@@ -156,10 +161,6 @@ recorded again.
   (section 2); ``tasu_top`` and ``tasu_top_eco1`` have not been run on it,
   and ``scripts/layout_checks.sh`` and ``scripts/eco_checks.sh eco1`` ran
   only in CI (the first) and not at all (the second) on it.
-- ``signoff run --release`` on ``tasu_top_1500``: its run did not end
-  (section 2); its planted faults were checked one by one in a copy of the
-  project and build with the configuration's commands, and the four that
-  ended were caught (scan flush, pin alignment, cell mix, array lead).
 - ``signoff run --release`` on ``tasu_top`` (release 1.1's configuration,
   which gained planted faults in release 1.1): not run. Its 16 faults were
   planted and checked one by one in a copy of the project and build with

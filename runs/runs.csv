@@ -60,3 +60,4 @@ slice_signoff_9b55ee0,slice,signoff,15.0,0,7.3,,0,4823.5,9b55ee0
 slice_1500_signoff_9b55ee0,slice_1500,signoff,12.4,0,6.3,,0,5002.8,9b55ee0
 top_1500_signoff_9b55ee0,top_1500,signoff,15.4,0,0.8,,0,3178.7,9b55ee0
 slice_1500_signoff_release_candidate,slice_1500,signoff,12.4,0,6.3,,0,5002.8,9b55ee0
+top_1500_signoff_release_candidate,top_1500,signoff,15.4,0,0.8,,0,3178.7,9b55ee0
