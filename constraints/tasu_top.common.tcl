@@ -27,9 +27,15 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Scan shift is off in functional mode, so the scan enable is held at 0; it
-# is held at 1 while the chains shift.
-set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+# The scan enable is held by case analysis in each mode, on a line of its own
+# for each, so that the sign-off counts one exception a mode.
+if {$mode eq "shift"} {
+  # The chains shift: the scan enable is held at 1.
+  set_case_analysis 1 [get_ports scan_en]
+} else {
+  # Scan shift is off in functional mode: the scan enable is held at 0.
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Port drivers and loads
