@@ -479,23 +479,25 @@ own-checks:
 	scripts/grade_checks.sh 1500
 
 # The runs write their figures to runs/signoff.csv, which is committed with
-# the run records. A top's run needs a passed run of its slices, so the two
-# slices run first, side by side and beside the own checks (at most 6
-# threads), and then the three tops, side by side, each at a pinned number of
-# threads. A failed check or run stops none of the others; make signoff fails
-# if any failed.
+# the run records. A top's run needs a passed run of its slice, so each top
+# starts once its slice's run has passed, and the own checks run beside them
+# all; each run has a pinned number of threads. A failed check or run stops
+# none of the others (a top whose slice failed does not start); make signoff
+# fails if any failed.
 SLICE_SIGNOFFS := tasu_slice tasu_slice_1500
 TOP_SIGNOFFS   := tasu_top tasu_top_$(RELEASE_ECO) tasu_top_1500
 SLICE_SIGNOFF_CORES ?= 4
-TOP_SIGNOFF_CORES   ?= 5
+TOP_SIGNOFF_CORES   ?= 4
 
-.PHONY: own-checks $(addprefix signoff-,$(SLICE_SIGNOFFS) $(TOP_SIGNOFFS))
+.PHONY: own-checks signoff-runs $(addprefix signoff-,$(SLICE_SIGNOFFS) $(TOP_SIGNOFFS))
 
 signoff: handoff handoff-1.0 handoff-1500
-	@status=0; \
-	$(MAKE) --no-print-directory -k -j 3 --output-sync=target own-checks $(addprefix signoff-,$(SLICE_SIGNOFFS)) || status=1; \
-	$(MAKE) --no-print-directory -k -j 3 --output-sync=target $(addprefix signoff-,$(TOP_SIGNOFFS)) || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -k -j 6 --output-sync=target signoff-runs
+
+signoff-runs: own-checks $(addprefix signoff-,$(SLICE_SIGNOFFS) $(TOP_SIGNOFFS))
+
+signoff-tasu_top signoff-tasu_top_$(RELEASE_ECO): signoff-tasu_slice
+signoff-tasu_top_1500: signoff-tasu_slice_1500
 
 $(addprefix signoff-,$(SLICE_SIGNOFFS)): signoff-%:
 	signoff run signoff/$*.toml -j $(SLICE_SIGNOFF_CORES) --record
