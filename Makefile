@@ -481,9 +481,13 @@ own-checks:
 # The runs write their figures to runs/signoff.csv, which is committed with
 # the run records. A top's run needs a passed run of its slice, so each top
 # starts once its slice's run has passed, and the own checks run beside them
-# all; each run has a pinned number of threads. A failed check or run stops
-# none of the others (a top whose slice failed does not start); make signoff
-# fails if any failed.
+# all; each run has a pinned number of threads. A top's run at 4 threads was
+# seen at about 18 GB (its main process 9 to 10 GB and three timing sessions
+# of 3 GB), and three of them beside the own checks ran out of the machine's
+# 48 GB, so the released top and the changed top take turns on one lock file:
+# at most two tops run at once. A failed check or run stops none
+# of the others (a top whose slice failed does not start); make signoff fails
+# if any failed.
 SLICE_SIGNOFFS := tasu_slice tasu_slice_1500
 TOP_SIGNOFFS   := tasu_top tasu_top_$(RELEASE_ECO) tasu_top_1500
 SLICE_SIGNOFF_CORES ?= 4
@@ -502,8 +506,12 @@ signoff-tasu_top_1500: signoff-tasu_slice_1500
 $(addprefix signoff-,$(SLICE_SIGNOFFS)): signoff-%:
 	signoff run signoff/$*.toml -j $(SLICE_SIGNOFF_CORES) --record
 
-$(addprefix signoff-,$(TOP_SIGNOFFS)): signoff-%:
-	signoff run signoff/$*.toml -j $(TOP_SIGNOFF_CORES) --record
+signoff-tasu_top_1500:
+	signoff run signoff/tasu_top_1500.toml -j $(TOP_SIGNOFF_CORES) --record
+
+signoff-tasu_top signoff-tasu_top_$(RELEASE_ECO): signoff-%:
+	@mkdir -p build/signoff
+	flock build/signoff/released_tops.lock signoff run signoff/$*.toml -j $(TOP_SIGNOFF_CORES) --record
 
 # ============================================================================
 # Idle power
