@@ -11,7 +11,7 @@ tasu_slice,cell_area_um2,4823.55
 tasu_slice,core_area_um2,6523.94
 tasu_slice,die_area_um2,6914.8
 tasu_slice,excepted_endpoints,0
-tasu_slice,exceptions,1
+tasu_slice,exceptions,2
 tasu_slice,hold_slack_ns,0.007277
 tasu_slice,period_ns,0.714
 tasu_slice,power_mw,9.27688
@@ -31,7 +31,7 @@ tasu_slice_1500,cell_area_um2,5002.84
 tasu_slice_1500,core_area_um2,6523.94
 tasu_slice_1500,die_area_um2,6914.8
 tasu_slice_1500,excepted_endpoints,0
-tasu_slice_1500,exceptions,1
+tasu_slice_1500,exceptions,2
 tasu_slice_1500,hold_slack_ns,0.006256
 tasu_slice_1500,period_ns,0.666
 tasu_slice_1500,power_mw,10.0366
@@ -73,7 +73,7 @@ tasu_top_1500,cell_area_um2,3178.69
 tasu_top_1500,core_area_um2,106608
 tasu_top_1500,die_area_um2,109758
 tasu_top_1500,excepted_endpoints,0
-tasu_top_1500,exceptions,1
+tasu_top_1500,exceptions,2
 tasu_top_1500,hold_slack_ns,0.000782
 tasu_top_1500,period_ns,0.666
 tasu_top_1500,power_mw,549.67
