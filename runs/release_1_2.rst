@@ -1,24 +1,25 @@
 .. ===========================================================================
-.. release_1_2.rst : release 1.2, the runs of its candidate commit
+.. release_1_2.rst : release 1.2, the runs of its release commit
 .. ===========================================================================
 
-=========================================
-Release 1.2 (in progress): candidate runs
-=========================================
+===========
+Release 1.2
+===========
 
 Release 1.2 holds two grades of the unit: release 1.1 as it is (1.40 GHz,
-714 ps), and the 1.50 GHz grade (666 ps) of specification section 14, built
+714 ps: the slice ``tasu_slice``, the released top ``tasu_top`` and the
+changed top ``tasu_top_eco1``), and the 1.50 GHz grade (666 ps) of
+specification section 14 (``tasu_slice_1500``, ``tasu_top_1500``), built
 from the released RTL with ``eco1``'s patches in its own folders and
-pin-compatible with release 1.1. This record gives the runs made on the
-candidate commit ``9b55ee0`` and what is still missing before release 1.2
-can be stated. Release 1.2 has not been released: ``make signoff`` did not
-end on the candidate (section 2), so the release commit and its clean-build
-run are still to come.
+pin-compatible with release 1.1. Its release commit is ``eedfdae``. This
+record gives the ``make signoff`` from a clean checkout of that commit, the
+release runs on the same build, and the runs of the candidate ``9b55ee0``
+that came before.
 
-1. The candidate commit
-=======================
+1. The release commit
+=====================
 
-Commit ``9b55ee0`` holds the RTL, testbench, constraints and layout scripts
+Commit ``eedfdae`` holds the RTL, testbench, constraints and layout scripts
 of release 1.1, so that make rebuilds the slice, the released top and
 ``eco1`` as they were, and adds the grade:
 
@@ -33,69 +34,105 @@ of release 1.1, so that make rebuilds the slice, the released top and
 - the own checks of the grade (``scripts/grade_checks.sh 1500``), the grade
   in ``make checks``, ``make signoff`` and CI, and ``make handoff-1500``.
 
+It differs from the candidate ``9b55ee0`` (section 5) in records and docs,
+and in two files that the build reads:
+
+- ``constraints/tasu_slice.common.tcl`` and ``constraints/tasu_top.common.tcl``
+  hold the case analysis of ``scan_en`` on a line of its own for each mode
+  (``2a2ea33``). Since the constraints were split into a common part, both
+  modes had read it from one line, which the sign-off counts once, so the
+  figure ``exceptions`` of the slice read 1 on the candidate where release
+  1.1 recorded 2. With a line a mode it reads 2 at every level again, and
+  the rows of release 1.1 in ``runs/signoff.csv`` stay as they were; the grade's
+  rows, recorded with 1 on the candidate, were recorded again by the
+  ``make signoff`` below. Synthesis, layouts and every other figure are
+  unchanged: the slice's synthesis gives 26,419 cells as before, the five
+  sign-off runs below give the candidate's figures, and the picture of the
+  grade's routed top is byte for byte that of the candidate.
+- ``Makefile``: ``make signoff`` starts each top's sign-off as soon as its
+  slice's run has passed, beside the own checks (``eedfdae``).
+
 2. Runs
 =======
 
-All runs below ran in one clone of the repository in a folder of its own,
-with an empty home folder, on this machine's 15 cores. CI ran first on a
-clean checkout of ``037cd94``; the clone was then moved on to ``9b55ee0``,
-which changes only ``scripts/idle_power.tcl``, so that make found every level
-up to date and rebuilt none. Times are wall-clock times, and every run shared
-the machine with others, as the table says.
+All runs below ran in one clean clone of ``eedfdae`` in a folder of its
+own, with an empty home folder, on this machine's 15 cores, and read the
+build that its ``make signoff`` made. Times are wall-clock times.
 
-==================================  ===========  ========  ==========================================================
-Run                                 Commit       Time      Result
-==================================  ===========  ========  ==========================================================
-CI (``.ci/run``), clean checkout    ``2882fa7``  15.0 min  failed: the grade top's early run found no slice view at
-                                                           TT (the grade job wrote none); fixed in ``037cd94``
-CI (``.ci/run``), clean checkout    ``037cd94``  48.0 min  exit 0; function checks, release flow and grade flow
-                                                           side by side 18.2 min, then the sign-off on the layouts
-                                                           and own checks 29.7 min, beside the grade's own checks
-                                                           on another build (6 threads) and fault trials
-``make signoff``                    ``9b55ee0``  44.5 min  stopped: the disk filled (``No space left on device``)
-                                                           during the slices' runs, after the hand-off folders of
-                                                           all three; nothing was recorded
-sign-off ``tasu_slice``             ``9b55ee0``  34.1 min  ``SIGNOFF PASS tasu_slice: 27 passed`` (``--record``, 7
-                                                           threads, beside the next)
-sign-off ``tasu_slice_1500``        ``9b55ee0``  31.5 min  ``SIGNOFF PASS tasu_slice_1500: 28 passed``
-                                                           (``--record``, 7 threads)
-sign-off ``tasu_top_1500``          ``9b55ee0``  64.7 min  ``SIGNOFF PASS tasu_top_1500: 30 passed``
-                                                           (``--record``, 5 threads, beside the next two)
-sign-off ``tasu_slice_1500``        ``9b55ee0``  47.0 min  ``SIGNOFF PASS tasu_slice_1500: 30 passed``; faults 8
-``--release``                                              of 8, record 22 of 22 (5 threads)
-``scripts/grade_checks.sh 1500``    ``9b55ee0``  71.4 min  ``47 passed, 0 failed`` (6 threads, beside the sign-off
-                                                           runs)
-sign-off ``tasu_top_1500``          ``9b55ee0``  60.2 min  ``SIGNOFF PASS tasu_top_1500: 32 passed``; faults 6
-``--release``                                              of 6, record 23 of 23 (9 threads)
-==================================  ===========  ========  ==========================================================
+==================================  ==========  ==========================================================
+Run                                 Time        Result
+==================================  ==========  ==========================================================
+``make signoff`` (``THREADS=8``)    167 min     exit 2: every level, ``eco1`` and the grade rebuilt from
+                                                synthesis to the hand-off folders of releases 1.0, 1.1 and
+                                                1.2 (35 min); own checks ``46 passed, 0 failed``
+                                                (``layout_checks.sh``), ``31 passed, 0 failed``
+                                                (``eco_checks.sh eco1``), ``47 passed, 0 failed``
+                                                (``grade_checks.sh 1500``); ``SIGNOFF PASS tasu_slice: 27
+                                                passed``, ``SIGNOFF PASS tasu_slice_1500: 28 passed``,
+                                                ``SIGNOFF PASS tasu_top_eco1: 30 passed``, ``SIGNOFF PASS
+                                                tasu_top_1500: 30 passed`` (all ``--record``); the run of
+                                                ``tasu_top`` was killed by the kernel's out-of-memory
+                                                killer 20 minutes in (below)
+sign-off ``tasu_slice_1500``        45.0 min    ``SIGNOFF PASS tasu_slice_1500: 30 passed``; faults 8 of
+``--release``                                   8, record 22 of 22 (4 threads)
+sign-off ``tasu_slice``             45.7 min    ``SIGNOFF PASS tasu_slice: 27 passed`` (``--record``, the
+(again, below)                                  command of ``make signoff``; figures and rows unchanged)
+sign-off ``tasu_top``               128.6 min   ``SIGNOFF PASS tasu_top: 31 passed``; faults 16 of 16,
+``--release``                                   record 23 of 23 (4 threads)
+sign-off ``tasu_top_1500``          97.0 min    ``SIGNOFF PASS tasu_top_1500: 32 passed``; faults 6 of 6,
+``--release``                                   record 23 of 23 (4 threads)
+sign-off ``tasu_top``               51.7 min    killed for memory (below), after 25 checks had passed
+(``--record``, first repeat)
+sign-off ``tasu_top``               not ended   not ended when this record was committed (below)
+(``--record``, second repeat)
+==================================  ==========  ==========================================================
 
-The disk of this machine filled during the first ``make signoff``, with the
-builds of older clones beside it; they were removed, and the sign-off runs
-were then started one by one, in the order that let the release runs of the
-grade start soonest. A release run of ``tasu_top`` was started beside them
-and stopped, because its record check would have failed on the figure
-``exceptions`` (section 4).
+``make signoff`` ran the own checks and both slices' sign-off side by side,
+and each top's sign-off once its slice had passed. Three tops' runs side by
+side with the own checks took the machine's 48 GB: the kernel killed the
+main process of the released top's run (9.3 GB resident) 20 minutes in,
+after its checks lock to design had passed. ``make signoff`` therefore
+ended with exit status 2, with every other run passed. The next commit,
+``59fdb0b``, lets the released top and the changed top take turns, so that
+at most two tops run beside the own checks (the most memory in use with two
+tops, the own checks and a slice's release run was 41.9 GB); that schedule
+has not yet run as a whole.
+
+The released top's run was then made again with the command of
+``make signoff`` (``signoff run signoff/tasu_top.toml --record``). A
+``make signoff-tasu_top`` started first for it also starts the slice's run
+that it depends on, which empties ``build/signoff/tasu_slice``; it was
+stopped within a minute, and the slice's run was made again with the same
+command (``-j 4``) before the released top's release run reached the check
+``levels``, which reads it. The release runs of ``tasu_top`` and
+``tasu_top_1500`` ran beside these, each into a folder of its own
+(``--out``, 4 threads each). The first repeat of the released top's run
+(``-j 4``), started beside both release runs and the slice's, was made the
+kernel's first choice for its out-of-memory killer (``oom_score_adj`` 500),
+so that a shortage would not stop a release run; it was killed 52 minutes
+in, after 25 of its checks had passed. The second repeat (``-j 6``) started
+beside the end of ``tasu_top``'s release run and had not ended when this
+record was committed.
+
+All five configurations recorded the figures of ``runs/signoff.csv`` with
+one change against the committed file: ``exceptions`` of ``tasu_slice``,
+``tasu_slice_1500`` and ``tasu_top_1500`` is 2 (the candidate recorded 1;
+section 1). The rows of release 1.1's three levels are therefore those of
+release 1.1 again.
 
 3. Sign-off report lines
 ========================
 
 The following excerpts are from the runs' reports
-(``build/signoff/NAME/report.json`` and
-``build/signoff/tasu_slice_1500_release``).
+(``build/signoff/NAME/report.json`` and the release runs' folders
+``build/signoff/NAME_release``).
 
-Grade slice (record run)::
+Grade slice (``make signoff``, ``--record``)::
 
-    setup/func/SS   0.012352 ns (at least 0),
-                    u_blend...u_fma.prepared_multiplicand[7]$_DFF_P_/QN to
-                    u_blend...u_fma.stage_magnitude[34]$_DFF_P_/D
-    hold            0.006256 ns (at least 0)
-    frozen          ports, pins, pin_order, outline: 0 changes each
-    drop/VDD        0.38771 % (at most 1), 2.71 mV at clkbuf_leaf_2_clk
-    drop/VSS        0.36214 % (at most 1), 2.54 mV
-    total           10.04 mW on the run test=workload, mode func, corner TT
-    figures: synth_cells=28504 cell_area_um2=5002.8 power_mw=10.037
-      placed_cells=36400, leakage 0.031 mW
-    SIGNOFF PASS tasu_slice_1500: 28 passed
+    setup_slack_ns=0.012352 hold_slack_ns=0.006256 exceptions=2
+    synth_cells=28504 cell_area_um2=5002.8 power_mw=10.037
+    SIGNOFF PASS tasu_slice_1500: 28 passed; not applicable: macros,
+      antenna, rebuilt, levels, faults, record
 
 Grade slice (release run)::
 
@@ -104,69 +141,128 @@ Grade slice (release run)::
     SIGNOFF PASS tasu_slice_1500: 30 passed; not applicable: macros,
       antenna, rebuilt, levels
 
-Grade top (record run)::
+Grade top (``make signoff``, ``--record``)::
 
-    setup/func/SS   0.015441 ns (at least 0), u_pass_control.sweep_map[2]$_SDFFE_PP0P_/QN
-                    to u_pass_control.sweep_final$_SDFFE_PP0P_/D
-    hold/func/FF    0.000782 ns (at least 0), shd_rgba[5] to
-                    u_return_buffer.arrival[5]$_DFF_P_/D
-    frozen          ports, pins, pin_order, outline: 0 changes each
-    port_skew/func/SS/core_clk  0.019915 ns (at most 0.0333), mean 0.473
-    drop/VDD        1.569 % (at most 2), 11 mV at u_kd1_0.u_macro
-    drop/VSS        1.4569 % (at most 2), 10.2 mV at u_col1_3.u_macro
-    total           549.7 mW on the run test=workload, mode func, corner TT
-    figures: synth_cells=11065 placed_cells=20891 cell_area_um2=3178.7
-      leakage 5.17 mW, all_levels_cells=237805, mutants 93.3 % (control 95 %)
+    setup_slack_ns=0.015441 hold_slack_ns=0.000782 exceptions=2
+    synth_cells=11065 cell_area_um2=3178.7 power_mw=549.67
     SIGNOFF PASS tasu_top_1500: 30 passed; not applicable: antenna,
       rebuilt, faults, record
 
 Grade top (release run)::
 
-    PASS  faults       6 of 6 items passed
-    PASS  record       23 of 23 items passed
+    setup/func/SS  0.015441 ns, u_pass_control.sweep_map[2]$_SDFFE_PP0P_/QN
+                   to u_pass_control.sweep_final$_SDFFE_PP0P_/D
+    hold/func/FF   0.000782 ns, shd_rgba[5] to u_return_buffer.arrival[5]$_DFF_P_/D
+    frozen         ports, pins, pin_order, outline: 0 changes each
+    drop/VDD       1.569 % (at most 2), 11 mV at u_kd1_0.u_macro
+    drop/VSS       1.4569 % (at most 2), 10.2 mV at u_col1_3.u_macro
+    PASS  faults   6 of 6 items passed
+    PASS  record   23 of 23 items passed (exceptions 2, recorded as 2)
     SIGNOFF PASS tasu_top_1500: 32 passed; not applicable: antenna, rebuilt
 
+Slice of release 1.1 (``make signoff``, ``--record``)::
 
+    setup_slack_ns=0.015019 hold_slack_ns=0.007277 exceptions=2
+    synth_cells=26419 cell_area_um2=4823.5 power_mw=9.2769
+    SIGNOFF PASS tasu_slice: 27 passed; not applicable: frozen, macros,
+      antenna, rebuilt, levels, faults, record
 
-4. Release 1.1 in this commit
-=============================
+Changed top of release 1.1 (``make signoff``, ``--record``)::
 
-Make rebuilt release 1.1 in the CI run of ``037cd94``. Of 66 files of a
-kept copy of the release 1.1 build (the slice's, the released top's and
-``eco1``'s synthesis and final netlists, DEFs, SPEF, Liberty views, LEFs,
-GDS, and the hand-off folders of releases 1.0 and 1.1), 58 are byte for byte
-the same. The hand-off constraints differ in text only (the common part is
-written out into each mode's file), each manifest names its commit, and the
-views folders of the top and ``eco1`` no longer hold a copy of the view
-constraints (``tasu_top.views.sdc``), which this build does not write. The
-slice's sign-off gave the figures of ``runs/signoff.csv`` but one:
-``exceptions`` reads 1 where release 1.1 recorded 2. The constraints hold the
-same exception as before, the case analysis of ``scan_en`` (0 in ``func``,
-1 in ``shift``), but since the split into a common part both modes read it
-from one line of ``constraints/tasu_slice.common.tcl``, which the sign-off
-counts once; before, each mode's file held a line of its own. The released
-top and ``eco1`` read theirs from one line of
-``constraints/tasu_top.common.tcl`` in the same way, so their runs are
-expected to give 1 against the recorded 2 as well; neither ran on this
-commit, and their runs with ``--record`` and the release run of ``tasu_top``
-are still to be made. Writing the case analysis of each mode on a line of
-its own would give the recorded 2 at the 1.40 GHz levels; it was not done
-here, because the grade's rows were recorded with 1 and would have to be
-recorded again.
+    setup_slack_ns=0.031411 hold_slack_ns=0.001651 exceptions=2
+    synth_cells=11021 cell_area_um2=3154.7 power_mw=512.04
+    SIGNOFF PASS tasu_top_eco1: 30 passed; not applicable: antenna,
+      rebuilt, faults, record
 
-5. Open
+Released top (release run)::
+
+    setup/func/SS  0.03141 ns, u_blend_issue.issue_mask[6]$_DFF_P_/QN to
+                   u_return_buffer.head[232]$_DFF_P_/D
+    hold/func/FF   0.001651 ns, shd_rgba[2] to u_return_buffer.arrival[2]$_DFF_P_/D
+    drop/VDD       1.4641 % (at most 2), drop/VSS 1.3594 %
+    synth_cells=11078 cell_area_um2=3154.7 power_mw=512.04 exceptions=2
+    PASS  faults   16 of 16 items passed (idle_power_busy_idle printed
+                   'idle to load ratio 100.0%', power_sim_inverted_output
+                   'the workload does not pass on the netlists')
+    PASS  record   23 of 23 items passed
+    SIGNOFF PASS tasu_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+4. Own checks
+=============
+
+The own checks of ``make signoff`` gave the figures that the README's
+tables give, for release 1.1 the same as on ``9bf58c1`` and for the grade
+the same as on the candidate:
+
+- ``scripts/eco_checks.sh eco1``: flat timing func setup +11.1 ps at SS, hold
+  +5.5 ps at FF; worst neighbour skew 19.6 ps over 11,675 pairs; hold cells
+  4.47% (slice), 4.01% (top), 4.44% (all); SLVT 0.00%, 0.16%, 0.01%; idle
+  power 9.242 mW, 10.3% of full load.
+- ``scripts/grade_checks.sh 1500``: flat timing func setup +8.6 ps, hold
+  +3.1 ps, shift hold +3.1 ps; worst neighbour skew 28.1 ps; hold cells
+  4.17%, 4.95%, 4.22%; SLVT 0.89%, 0.97%, 0.89%; array lead SS 73.7 to
+  82.6 ps, FF 46.4 ps; idle power 9.890 of 97.343 mW, 10.2%.
+- Each planted fault of the three scripts was caught, as their lines
+  ``seen to miss`` and ``seen to print`` say.
+
+5. The candidate ``9b55ee0``
+============================
+
+Before the release commit, the candidate ``9b55ee0`` ran as follows, in one
+clone, beside other runs. Its ``make signoff`` stopped when the machine's
+disk filled, and its sign-off runs were then made one by one.
+
+==================================  ===========  ========  ==========================================================
+Run                                 Commit       Time      Result
+==================================  ===========  ========  ==========================================================
+CI (``.ci/run``), clean checkout    ``2882fa7``  15.0 min  failed: the grade top's early run found no slice view at
+                                                           TT (the grade job wrote none); fixed in ``037cd94``
+CI (``.ci/run``), clean checkout    ``037cd94``  48.0 min  exit 0, beside other runs
+``make signoff``                    ``9b55ee0``  44.5 min  stopped: the disk filled (``No space left on device``)
+sign-off ``tasu_slice``             ``9b55ee0``  34.1 min  ``SIGNOFF PASS tasu_slice: 27 passed``, exceptions 1
+sign-off ``tasu_slice_1500``        ``9b55ee0``  31.5 min  ``SIGNOFF PASS tasu_slice_1500: 28 passed``
+sign-off ``tasu_top_1500``          ``9b55ee0``  64.7 min  ``SIGNOFF PASS tasu_top_1500: 30 passed``
+sign-off ``tasu_slice_1500``        ``9b55ee0``  47.0 min  ``SIGNOFF PASS tasu_slice_1500: 30 passed``; faults 8
+``--release``                                              of 8, record 22 of 22
+``scripts/grade_checks.sh 1500``    ``9b55ee0``  71.4 min  ``47 passed, 0 failed``
+sign-off ``tasu_top_1500``          ``9b55ee0``  60.2 min  ``SIGNOFF PASS tasu_top_1500: 32 passed``; faults 6
+``--release``                                              of 6, record 23 of 23
+CI (``.ci/run``), clean checkout    ``c510ae6``  52.8 min  passed (3,167 s), after the session's runs had ended,
+                                                           on an otherwise idle machine
+==================================  ===========  ========  ==========================================================
+
+6. CI time
+==========
+
+CI's aim is 30 minutes on an idle machine. Its one run on an otherwise idle
+machine, on a clean checkout of ``c510ae6`` (which has the ``.ci/run`` of
+the release commit), took 52.8 minutes, so the aim is not held. Its log was
+not kept, so its split by job is not known. The cause is what it builds:
+its first part makes both levels of release 1.1 and ``eco1`` through the
+hand-off folders (8 threads) beside both grade levels through detailed
+routing (4 threads) and the function checks, which the ``make signoff``
+above shows as 35 minutes of building for all five at 8 threads in turn; its
+second part runs the sign-off's early and layout checks of both releases
+and the own layout checks. CI keeps every level that the release changes
+built and checked on each landing; a CI within 30 minutes would have to
+leave the grade's routing or the released levels' rebuild to ``make
+signoff``.
+
+7. Open
 =======
 
-- ``make signoff`` from a clean checkout has not ended on the candidate
-  (section 2); ``tasu_top`` and ``tasu_top_eco1`` have not been run on it,
-  and ``scripts/layout_checks.sh`` and ``scripts/eco_checks.sh eco1`` ran
-  only in CI (the first) and not at all (the second) on it.
-- ``signoff run --release`` on ``tasu_top`` (release 1.1's configuration,
-  which gained planted faults in release 1.1): not run. Its 16 faults were
-  planted and checked one by one in a copy of the project and build with
-  the configuration's commands: 14 were caught as their entries say; the last
-  two (idle power and power simulation) had not ended when the machine's
-  disk filled.
-- The figure ``exceptions`` of the 1.40 GHz levels (section 4).
-- CI was not timed on an idle machine: its run of ``037cd94`` (48.0 min)
-  shared the machine with other runs.
+- ``make signoff`` on the release commit ended with exit status 2, since its
+  run of ``tasu_top`` was killed for memory, and no repeat of that
+  ``--record`` run had ended when this record was committed (section 2).
+  The released top passed every check of such a run in its release run on
+  the same build (``SIGNOFF PASS tasu_top: 31 passed``, record 23 of 23
+  within 2% of its committed figures), but that is not the run that
+  ``make signoff`` makes. The schedule that lets at most two tops run at
+  once (``59fdb0b``) has not run as a whole.
+- CI takes 52.8 minutes on an idle machine against its aim of 30
+  (section 6).
+- The other open points of release 1.1 stand (README): the slice views of
+  release 1.0, the five surviving mutants that no port shows, the array
+  views scaled from the kit's typical view, the thin hold at ``shd_rgba``
+  (+0.8 ps at the grade's top, +1.7 ps at 1.40 GHz), the sign-off's sampled
+  DRC windows and the missing LVS deck of ASAP7.

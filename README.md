@@ -2,35 +2,41 @@
 
 The translucency auto-sort unit orders the translucent fragments of one 16x16-pixel tile at 4x MSAA by depth
 peeling, sends the tags of each layer to shading dispatch, blends the shaded layers front to back in FP16 and
-drains the resolved samples. It is built on ASAP7 for 1.40 GHz (714 ps) at SS, 0.63 V, 100 C, as eight
+drains the resolved samples. It is built on ASAP7 for 1.40 GHz (714 ps) at SS, 0.63 V, 100 C, and as a second grade for 1.50 GHz
+(666 ps), as eight
 identical logic-only slice partitions (`tasu_slice`, instances `u_slice0` to `u_slice7`) in one row and a top
 level (`tasu_top`) that holds the port logic, the pass controller and 40 SRAM macros.
 
 ![Routed top level of release 1.1, with the change eco1](runs/images/top_eco1_routed.png)
 
+Release 1.2 is commit `eedfdae`. It holds two grades of the unit, with the same outlines, pins, pin order
+and layers: release 1.1 as it was (1.40 GHz, 714 ps), and the 1.50 GHz grade (666 ps), built from the same
+RTL with `eco1`'s patches at the shorter clock. One `make signoff` from a clean checkout of that commit
+rebuilt every level of both grades and ran the project's own checks and the sign-off of all five
+configurations, four of which passed while that of `tasu_top` was killed for lack of memory; `signoff run --release` then ended `SIGNOFF PASS` on `tasu_slice_1500`, `tasu_top_1500` and
+`tasu_top` ([runs/release_1_2.rst](runs/release_1_2.rst); what did not go as planned is said there and
+under "Release 1.2" below).
+
 Release 1.1 is commit `9bf58c1`: the routed top of release 1.0 with the metal-only change `eco1`, which sets
-the pass limit after reset to 16 instead of 8, and the slice of release 1.0. One `make signoff` from a clean
-checkout of that commit ended `SIGNOFF PASS` for `tasu_slice`, `tasu_top` (the released top) and
-`tasu_top_eco1` (the changed top), with the project's own checks of both releases passing, and
-`signoff run --release` then ended `SIGNOFF PASS` on the slice and on the changed top
-([runs/release_1_1.rst](runs/release_1_1.rst)). Release 1.0 is commit `2c52ee9`
-([runs/release_1_0.rst](runs/release_1_0.rst)); make still rebuilds it, and `make handoff-1.0` gathers its
-views. Chip integration takes the views of release 1.1 that `make handoff` writes to `build/handoff/`,
-described in [doc/integration.rst](doc/integration.rst). Release 1.2, which adds a 1.50 GHz grade pin-compatible with
-release 1.1, is in progress: its state is given in the next section.
+the pass limit after reset to 16 instead of 8, and the slice of release 1.0 ([runs/release_1_1.rst](runs/release_1_1.rst)).
+Release 1.0 is commit `2c52ee9` ([runs/release_1_0.rst](runs/release_1_0.rst)). Make still rebuilds both
+unchanged: chip integration takes the views of the 1.40 GHz grade that `make handoff` writes to
+`build/handoff/`, those of the 1.50 GHz grade that `make handoff-1500` writes to `build/handoff_1500/`, and
+`make handoff-1.0` gathers release 1.0, all described in [doc/integration.rst](doc/integration.rst).
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and their rules are in
 [doc/interface.rst](doc/interface.rst), what chip integration needs is in
 [doc/integration.rst](doc/integration.rst), and the reviews are in [doc/design_review.rst](doc/design_review.rst).
 
-## The 1.50 GHz grade (release 1.2, in progress)
+## Release 1.2: the 1.50 GHz grade
 
 The grade runs the function of release 1.1 at 666 ps at SS in the outlines and pins of release 1.1, built from
 the released RTL with `eco1`'s patches in `build/slice_1500` and `build/top_1500` (`make route-top_1500`,
 `make handoff-1500`; specification section 14, integration datasheet section 16, run records
 [runs/grade_1500_trial.rst](runs/grade_1500_trial.rst) and [runs/release_1_2.rst](runs/release_1_2.rst)).
-The figures come from commit `9b55ee0`: CI and then the sign-off runs and own checks in one clone of it
-(record in `runs/release_1_2.rst`).
+The figures come from the release commit `eedfdae`: the `make signoff` from a clean checkout of it and the
+release runs on that build (record in `runs/release_1_2.rst`). They equal those of the candidate `9b55ee0`,
+and the picture below, made by that build, is byte for byte the candidate's.
 
 ![Routed top level of the 1.50 GHz grade](runs/images/top_1500_9b55ee0.png)
 
@@ -51,19 +57,30 @@ The figures come from commit `9b55ee0`: CI and then the sign-off runs and own ch
 | Ports, pins, pin order, outline | as release 1.1 | 0 changes at both levels | sign-off, frozen |
 | Equivalence of the routed netlists | proved | both levels | `make equiv-slice_1500`, `make equiv-top_1500`, and in CI |
 
-Status of the grade on commit `9b55ee0`: `signoff run` ended `SIGNOFF PASS tasu_slice_1500` (28 passed) and
-`SIGNOFF PASS tasu_top_1500` (30 passed), both with `--record`, with `[frozen]` ports, pins, pin order and
-outline unchanged from release 1.1 at both levels; `signoff run --release` ended `SIGNOFF PASS
-tasu_slice_1500` (30 passed, planted faults 8 of 8 caught, record 22 of 22). `signoff run --release` then ended `SIGNOFF PASS tasu_top_1500` (32 passed, planted faults 6 of 6 caught, record 23 of 23). The grade's own
-checks: `scripts/grade_checks.sh 1500` ended `47 passed, 0 failed` on the same build (71.4 minutes), with every planted fault of its own caught. CI passed on a clean checkout of `037cd94` in 48.0 minutes, beside other runs, so the aim of 30
-minutes on an idle machine was not measured. Open for release 1.2: `make signoff` from a clean checkout of the
-release commit (its run on the candidate stopped when the disk filled); the `--record` runs of `tasu_top` and
-`tasu_top_eco1` and the `--release` run of `tasu_top`; the sign-off figure `exceptions` of the 1.40 GHz levels,
-which reads 1 where release 1.1 recorded 2 because both modes now read the case analysis of `scan_en` from
-one line of the common constraints (the constraints and layouts are otherwise those of release 1.1, and the
-slice's other figures are unchanged); `scripts/eco_checks.sh eco1` on the candidate; the release commit and
-statement. Release 1.1 rebuilds unchanged (58 of 66 kept files byte for byte; the rest are the hand-off
-constraints in text only, the manifests and a file the build no longer writes).
+Status of release 1.2 on commit `eedfdae`: `make signoff` from a clean checkout (167 minutes) rebuilt every
+level and ended `SIGNOFF PASS` for `tasu_slice` (27 passed), `tasu_slice_1500` (28), `tasu_top_eco1` (30) and
+`tasu_top_1500` (30), all with `--record`, with `[frozen]` ports, pins, pin order and outline of both grade
+levels unchanged from release 1.1, and the own checks ended `46 passed, 0 failed` (`scripts/layout_checks.sh`),
+`31 passed, 0 failed` (`scripts/eco_checks.sh eco1`) and `47 passed, 0 failed` (`scripts/grade_checks.sh
+1500`), every planted fault of their own caught. Its run of `tasu_top` was killed by the kernel's
+out-of-memory killer, with three tops' runs and the own checks side by side in 48 GB, so `make signoff` ended
+with exit status 2; a first repeat of that run on the same build was killed for memory too (beside both tops' release runs), and
+a second had not ended when this README was committed; the release run of `tasu_top` below passed every check
+of such a run on the same build.
+`signoff run --release` on the same build ended `SIGNOFF PASS tasu_slice_1500` (30 passed, planted faults 8 of
+8, record 22 of 22), `SIGNOFF PASS tasu_top_1500` (32 passed, planted faults 6 of 6,
+record 23 of 23) and `SIGNOFF PASS tasu_top` (31 passed, planted faults 16 of 16, record 23 of 23). The slice and the changed top of release 1.1 recorded
+their release 1.1 figures in `runs/signoff.csv` unchanged, the released top's release run matched its rows,
+and release 1.1's own checks gave the figures of the table below. Since
+commit `59fdb0b`, `make signoff` lets the released top and the changed top take turns, so that at most two tops run
+beside the own checks; that schedule has not run as a whole yet.
+
+CI (`.ci/run`) took 52.8 minutes in its one run on an otherwise idle machine (a clean checkout of `c510ae6`,
+whose CI is that of the release commit), against its aim of 30 minutes, which it does not hold: it builds
+both levels of release 1.1 and `eco1` to their hand-off folders beside both grade levels through detailed
+routing with their early sign-off and equivalence, and then runs the sign-off's early and layout checks of
+release 1.1's levels (`runs/release_1_2.rst`,
+section 6).
 
 ## What changed from release 1.0
 
@@ -90,13 +107,16 @@ constraints in text only, the manifests and a file the build no longer writes).
 
 ## Targets and results
 
-The table gives each target of the specification against the results of release 1.1 on commit `9bf58c1`:
-`make signoff` from a clean checkout, which rebuilds every level and the change, runs the project's own checks
-of both releases and then the sign-off of the slice, the released top and the changed top with `--record`,
-and then `signoff run --release` on the slice and the changed top. "Top" is the changed top `tasu_top_eco1`
-with the unchanged slices; the released top's figures are the same where the table gives one figure. Run
-records are in [runs/](runs/), the figures of the sign-off in [runs/signoff.csv](runs/signoff.csv) and one
-table of all runs in [runs/runs.csv](runs/runs.csv).
+The table gives each target of the specification at 1.40 GHz against the results of release 1.1 on commit
+`9bf58c1`: `make signoff` from a clean checkout, which rebuilds every level and the change, runs the project's
+own checks of both releases and then the sign-off of the slice, the released top and the changed top with
+`--record`, and then `signoff run --release` on the slice and the changed top. The same runs on release 1.2's
+commit `eedfdae` gave the same figures: the sign-off's figures of the three levels in `runs/signoff.csv` did
+not move (the released top's compared by its release run), and the own checks (`scripts/layout_checks.sh`, `scripts/eco_checks.sh eco1`) gave the figures below
+(`runs/release_1_2.rst`, section 4). "Top" is the changed top `tasu_top_eco1` with the unchanged slices; the
+released top's figures are the same where the table gives one figure. Run records are in [runs/](runs/), the
+figures of the sign-off in [runs/signoff.csv](runs/signoff.csv) and one table of all runs in
+[runs/runs.csv](runs/runs.csv).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -138,8 +158,8 @@ table of all runs in [runs/runs.csv](runs/runs.csv).
 The RTL in `rtl/` is that of release 1.0, frozen at commit `cdb920f` apart from the simulation-only qualifier
 of its assertions; release 1.1's function change stands in `eco/`. The slice's core (51.084 x 127.710 um in a
 die of 53.244 x 129.87 um) and the top's die (523.854 x 209.52 um) are frozen settings of the floorplan, and
-the changed top keeps the released top's layout but for metal. One `make signoff` from a clean checkout of
-commit `9bf58c1` (177 minutes, its sign-off runs at 8 cores, beside the CI runs and the release runs) ended `SIGNOFF PASS` for `tasu_slice` (27 checks), `tasu_top`
+the changed top keeps the released top's layout but for metal. Release 1.2's status is given under "Release
+1.2" above; that of release 1.1 follows. One `make signoff` from a clean checkout of commit `9bf58c1` (177 minutes, its sign-off runs at 8 cores, beside the CI runs and the release runs) ended `SIGNOFF PASS` for `tasu_slice` (27 checks), `tasu_top`
 (29) and `tasu_top_eco1` (30); the own checks of both releases ended `46 passed, 0 failed`
 (`scripts/layout_checks.sh`) and `31 passed, 0 failed` (`scripts/eco_checks.sh eco1`). `signoff run
 --release` on the same build then ended `SIGNOFF PASS` on the slice (29 checks, with 9 planted faults of the own checks caught) and on the changed top
@@ -161,6 +181,10 @@ under it had ended 1 on a proved difference, as the same fault shows in this rel
 
 Open points and known weaknesses:
 
+- Release 1.2's `make signoff` lost its run of `tasu_top` to the out-of-memory killer (three tops beside the
+  own checks); the run was made again alone on the same build. The schedule of `make signoff` that keeps
+  two tops at most at once (after `eedfdae`) has not run as a whole.
+- CI took 52.8 minutes on an idle machine against its aim of 30 (`runs/release_1_2.rst`, section 6).
 - The slice's views of release 1.0 stay as 1.0 wrote them, because the released top's flow reads them and
   must rebuild unchanged. Against the slice's own layout they read up to 16.2 ps more pessimistic at SS on
   some array read-data inputs (hold of `kt_rdata[29]`), 11.1 ps at TT and 8.1 ps at FF
@@ -216,9 +240,10 @@ metal-only change in `build/eco1`: the patched copy of the sources, its synthesi
 the changed routed database, its GDS, picture and views. `make equiv-eco1` proves the changed netlist equal to
 the patched RTL. `make checks` runs the project's own checks of both releases (`scripts/layout_checks.sh`,
 four jobs side by side at 12 threads in all, then `scripts/eco_checks.sh eco1`, five jobs at 14 threads), and
-`make signoff` rebuilds every level, the change and the 1.50 GHz grade included, runs those checks and the
-sign-off of both slices side by side, and then the sign-off of the released top, the changed top and the
-grade's top side by side (`scripts/grade_checks.sh 1500` checks the grade). The grade's levels build with
+`make signoff` rebuilds every level, the change and the 1.50 GHz grade included, and runs those checks
+(`scripts/grade_checks.sh 1500` checks the grade) beside the sign-off of both slices, each top's sign-off
+starting once its slice's has passed; the released top and the changed top take turns, so that at most two
+tops run at once. The grade's levels build with
 `make STAGE-slice_1500` and `make STAGE-top_1500`, and `make handoff-1500` gathers them in
 `build/handoff_1500/`. CI also builds both grade levels through detailed routing, runs the early sign-off on
 them and proves their netlists equal to the RTL.
