@@ -83,8 +83,8 @@ sign-off ``tasu_top_1500``          97.0 min    ``SIGNOFF PASS tasu_top_1500: 32
 ``--release``                                   record 23 of 23 (4 threads)
 sign-off ``tasu_top``               51.7 min    killed for memory (below), after 25 checks had passed
 (``--record``, first repeat)
-sign-off ``tasu_top``               not ended   not ended when this record was committed (below)
-(``--record``, second repeat)
+sign-off ``tasu_top``               53.4 min    ``SIGNOFF PASS tasu_top: 29 passed`` (``--record``, 6
+(``--record``, second repeat)                   threads; figures and rows unchanged)
 ==================================  ==========  ==========================================================
 
 ``make signoff`` ran the own checks and both slices' sign-off side by side,
@@ -111,8 +111,11 @@ command (``-j 4``) before the released top's release run reached the check
 kernel's first choice for its out-of-memory killer (``oom_score_adj`` 500),
 so that a shortage would not stop a release run; it was killed 52 minutes
 in, after 25 of its checks had passed. The second repeat (``-j 6``) started
-beside the end of ``tasu_top``'s release run and had not ended when this
-record was committed.
+beside the end of ``tasu_top``'s release run and ended ``SIGNOFF PASS
+tasu_top: 29 passed`` (as release 1.1's run), writing the committed rows
+unchanged. So each of the five configurations passed a whole sign-off run
+with ``--record`` on the build of the one ``make signoff``, the released top
+only in a repeat outside it.
 
 All five configurations recorded the figures of ``runs/signoff.csv`` with
 one change against the committed file: ``exceptions`` of ``tasu_slice``,
@@ -252,12 +255,8 @@ signoff``.
 =======
 
 - ``make signoff`` on the release commit ended with exit status 2, since its
-  run of ``tasu_top`` was killed for memory, and no repeat of that
-  ``--record`` run had ended when this record was committed (section 2).
-  The released top passed every check of such a run in its release run on
-  the same build (``SIGNOFF PASS tasu_top: 31 passed``, record 23 of 23
-  within 2% of its committed figures), but that is not the run that
-  ``make signoff`` makes. The schedule that lets at most two tops run at
+  run of ``tasu_top`` was killed for memory; the same command, run again on
+  the same build outside ``make signoff``, passed (section 2). The schedule that lets at most two tops run at
   once (``59fdb0b``) has not run as a whole.
 - CI takes 52.8 minutes on an idle machine against its aim of 30
   (section 6).

@@ -68,3 +68,4 @@ top_1500_signoff_release_1_2,top_1500,signoff,15.4,0,0.8,,0,3178.7,eedfdae
 slice_1500_release_1_2,slice_1500,signoff,12.4,0,6.3,,0,5002.8,eedfdae
 top_1500_release_1_2,top_1500,signoff,15.4,0,0.8,,0,3178.7,eedfdae
 top_release_1_2,top,signoff,31.4,0,1.7,,0,3154.7,eedfdae
+top_signoff_release_1_2,top,signoff,31.4,0,1.7,,0,3154.7,eedfdae

@@ -65,8 +65,7 @@ levels unchanged from release 1.1, and the own checks ended `46 passed, 0 failed
 1500`), every planted fault of their own caught. Its run of `tasu_top` was killed by the kernel's
 out-of-memory killer, with three tops' runs and the own checks side by side in 48 GB, so `make signoff` ended
 with exit status 2; a first repeat of that run on the same build was killed for memory too (beside both tops' release runs), and
-a second had not ended when this README was committed; the release run of `tasu_top` below passed every check
-of such a run on the same build.
+a second, with the same command alone, ended `SIGNOFF PASS tasu_top: 29 passed` with its rows unchanged.
 `signoff run --release` on the same build ended `SIGNOFF PASS tasu_slice_1500` (30 passed, planted faults 8 of
 8, record 22 of 22), `SIGNOFF PASS tasu_top_1500` (32 passed, planted faults 6 of 6,
 record 23 of 23) and `SIGNOFF PASS tasu_top` (31 passed, planted faults 16 of 16, record 23 of 23). The slice and the changed top of release 1.1 recorded
@@ -182,7 +181,7 @@ under it had ended 1 on a proved difference, as the same fault shows in this rel
 Open points and known weaknesses:
 
 - Release 1.2's `make signoff` lost its run of `tasu_top` to the out-of-memory killer (three tops beside the
-  own checks); the run was made again alone on the same build. The schedule of `make signoff` that keeps
+  own checks); the run was made again on the same build outside it and passed. The schedule of `make signoff` that keeps
   two tops at most at once (after `eedfdae`) has not run as a whole.
 - CI took 52.8 minutes on an idle machine against its aim of 30 (`runs/release_1_2.rst`, section 6).
 - The slice's views of release 1.0 stay as 1.0 wrote them, because the released top's flow reads them and
