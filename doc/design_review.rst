@@ -200,7 +200,7 @@ G3    Hold into the arrays at FF was derived for RVT  minor     The lead at FF i
 
 Rows G1 to G3 were covered by the runs on the layouts of commit
 ``9b55ee0``, and again with the same figures by those of release 1.2's
-commit ``eedfdae`` (``runs/release_1_2.rst``): the sign-off of ``tasu_top_1500``
+commit ``1ba8235`` (``runs/release_1_2.rst``): the sign-off of ``tasu_top_1500``
 passed with the port budgets of G1 (hold at FF +0.8 ps on ``shd_rgba[5]``
 into the return buffer, setup at SS +15.4 ps), and that of
 ``tasu_slice_1500`` with the array budgets of G2 (setup at SS +12.4 ps); the

@@ -547,7 +547,7 @@ floorplan. ``make handoff-1500`` builds it and writes its views to
 names release 1.2, the grade and the commit. Its figures below come from the
 sign-off runs of ``tasu_slice_1500`` and ``tasu_top_1500`` and the own checks
 (``scripts/grade_checks.sh 1500``) on the layouts of commit ``9b55ee0``, and
-the same runs on release 1.2's commit ``eedfdae`` gave the same figures
+the same runs on release 1.2's commit ``1ba8235`` gave the same figures
 (``runs/release_1_2.rst``).
 
 16.1 What stays as in release 1.1
@@ -614,7 +614,7 @@ hold at FF, ``shd_rgba`` into the return        +1.7 ps         +0.8 ps         
 The release 1.1 column is that of sections 5 to 8 (top run 7, slice run 5,
 and the changed top's drop in ``runs/release_1_1.rst``). The grade's column
 comes from the record runs of ``tasu_top_1500`` and ``tasu_slice_1500`` on
-``9b55ee0``, equal to those on ``eedfdae``. The arrays' power at TT grows with the clock, as the kit's view
+``9b55ee0``, equal to those on ``1ba8235``. The arrays' power at TT grows with the clock, as the kit's view
 and the limits' estimate (3.22 mW at 666 ps) take it. The chip's tree must
 reach the unit's ``clk`` pin earlier than the chip's own registers at the
 other end of the port paths by the grade's insertion delay at each corner,

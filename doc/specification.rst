@@ -1215,7 +1215,7 @@ the following table. Timing, drop and power come from the sign-off runs of
 ``tasu_slice_1500`` and ``tasu_top_1500`` with ``--record`` on the layouts of
 commit ``9b55ee0`` (``runs/release_1_2.rst``), cell mix, flat timing and idle
 ratio from ``scripts/grade_checks.sh 1500`` on the same layouts; the same runs
-on release 1.2's commit ``eedfdae`` gave the same figures.
+on release 1.2's commit ``1ba8235`` gave the same figures.
 
 ==========================  ==========  ==========  ================================
 Figure                      Slice       Top         Run

@@ -9,13 +9,14 @@ level (`tasu_top`) that holds the port logic, the pass controller and 40 SRAM ma
 
 ![Routed top level of release 1.1, with the change eco1](runs/images/top_eco1_routed.png)
 
-Release 1.2 is commit `eedfdae`. It holds two grades of the unit, with the same outlines, pins, pin order
+Release 1.2 is commit `1ba8235`. It holds two grades of the unit, with the same outlines, pins, pin order
 and layers: release 1.1 as it was (1.40 GHz, 714 ps), and the 1.50 GHz grade (666 ps), built from the same
 RTL with `eco1`'s patches at the shorter clock. One `make signoff` from a clean checkout of that commit
-rebuilt every level of both grades and ran the project's own checks and the sign-off of all five
-configurations, four of which passed while that of `tasu_top` was killed for lack of memory; `signoff run --release` then ended `SIGNOFF PASS` on `tasu_slice_1500`, `tasu_top_1500` and
-`tasu_top` ([runs/release_1_2.rst](runs/release_1_2.rst); what did not go as planned is said there and
-under "Release 1.2" below).
+rebuilt every level of both grades, ran the project's own checks and ended `SIGNOFF PASS` for all five
+configurations (exit 0, 136 minutes); `signoff run --release` on the same build then ended `SIGNOFF PASS` on
+`tasu_slice_1500`, `tasu_top_1500` and `tasu_top` ([runs/release_1_2.rst](runs/release_1_2.rst), which also
+gives the first attempt on commit `eedfdae`, whose `make signoff` lost a run for memory). Later commits
+change only records and docs.
 
 Release 1.1 is commit `9bf58c1`: the routed top of release 1.0 with the metal-only change `eco1`, which sets
 the pass limit after reset to 16 instead of 8, and the slice of release 1.0 ([runs/release_1_1.rst](runs/release_1_1.rst)).
@@ -34,9 +35,10 @@ The grade runs the function of release 1.1 at 666 ps at SS in the outlines and p
 the released RTL with `eco1`'s patches in `build/slice_1500` and `build/top_1500` (`make route-top_1500`,
 `make handoff-1500`; specification section 14, integration datasheet section 16, run records
 [runs/grade_1500_trial.rst](runs/grade_1500_trial.rst) and [runs/release_1_2.rst](runs/release_1_2.rst)).
-The figures come from the release commit `eedfdae`: the `make signoff` from a clean checkout of it and the
-release runs on that build (record in `runs/release_1_2.rst`). They equal those of the candidate `9b55ee0`,
-and the picture below, made by that build, is byte for byte the candidate's.
+The figures come from the release commit `1ba8235`: the `make signoff` from a clean checkout of it and the
+release runs on that build (record in `runs/release_1_2.rst`). They equal those of the first attempt on
+`eedfdae` and of the candidate `9b55ee0`, and the picture below, made by that build, is byte for byte the
+candidate's.
 
 ![Routed top level of the 1.50 GHz grade](runs/images/top_1500_9b55ee0.png)
 
@@ -57,29 +59,26 @@ and the picture below, made by that build, is byte for byte the candidate's.
 | Ports, pins, pin order, outline | as release 1.1 | 0 changes at both levels | sign-off, frozen |
 | Equivalence of the routed netlists | proved | both levels | `make equiv-slice_1500`, `make equiv-top_1500`, and in CI |
 
-Status of release 1.2 on commit `eedfdae`: `make signoff` from a clean checkout (167 minutes) rebuilt every
-level and ended `SIGNOFF PASS` for `tasu_slice` (27 passed), `tasu_slice_1500` (28), `tasu_top_eco1` (30) and
-`tasu_top_1500` (30), all with `--record`, with `[frozen]` ports, pins, pin order and outline of both grade
-levels unchanged from release 1.1, and the own checks ended `46 passed, 0 failed` (`scripts/layout_checks.sh`),
-`31 passed, 0 failed` (`scripts/eco_checks.sh eco1`) and `47 passed, 0 failed` (`scripts/grade_checks.sh
-1500`), every planted fault of their own caught. Its run of `tasu_top` was killed by the kernel's
-out-of-memory killer, with three tops' runs and the own checks side by side in 48 GB, so `make signoff` ended
-with exit status 2; a first repeat of that run on the same build was killed for memory too (beside both tops' release runs), and
-a second, with the same command alone, ended `SIGNOFF PASS tasu_top: 29 passed` with its rows unchanged.
-`signoff run --release` on the same build ended `SIGNOFF PASS tasu_slice_1500` (30 passed, planted faults 8 of
-8, record 22 of 22), `SIGNOFF PASS tasu_top_1500` (32 passed, planted faults 6 of 6,
-record 23 of 23) and `SIGNOFF PASS tasu_top` (31 passed, planted faults 16 of 16, record 23 of 23). The slice and the changed top of release 1.1 recorded
-their release 1.1 figures in `runs/signoff.csv` unchanged, the released top's release run matched its rows,
-and release 1.1's own checks gave the figures of the table below. Since
-commit `59fdb0b`, `make signoff` lets the released top and the changed top take turns, so that at most two tops run
-beside the own checks; that schedule has not run as a whole yet.
+Status of release 1.2 on commit `1ba8235`: `make signoff` from a clean checkout (135.8 minutes, beside two of the release
+runs below) rebuilt every level in 13.7 minutes and ended `SIGNOFF PASS` for `tasu_slice` (27 passed),
+`tasu_slice_1500` (28), `tasu_top` (29), `tasu_top_1500` (30) and `tasu_top_eco1` (30), all with `--record`
+and with the rows of `runs/signoff.csv` unchanged, with `[frozen]` ports, pins, pin order and outline of both
+grade levels unchanged from release 1.1; the own checks ended `46 passed, 0 failed`
+(`scripts/layout_checks.sh`), `31 passed, 0 failed` (`scripts/eco_checks.sh eco1`) and `47 passed, 0 failed`
+(`scripts/grade_checks.sh 1500`), every planted fault of their own caught. Its most memory in use was 42.8 of
+48 GB, with two tops' runs beside the own checks. `signoff run --release` on the same build ended `SIGNOFF
+PASS tasu_slice_1500` (30 passed, planted faults 8 of 8, record 22 of 22), `SIGNOFF PASS tasu_top_1500` (32
+passed, 6 of 6, 23 of 23) and `SIGNOFF PASS tasu_top` (31 passed, 16 of 16, 23 of 23; a first run at 7 threads
+ran out of memory in its planted faults, and the run at 4 threads passed). The first attempt on `eedfdae`,
+whose `make signoff` ran three tops side by side and lost the released top's run to the out-of-memory killer,
+is in section 5 of the record.
 
-CI (`.ci/run`) took 52.8 minutes in its one run on an otherwise idle machine (a clean checkout of `c510ae6`,
-whose CI is that of the release commit), against its aim of 30 minutes, which it does not hold: it builds
-both levels of release 1.1 and `eco1` to their hand-off folders beside both grade levels through detailed
-routing with their early sign-off and equivalence, and then runs the sign-off's early and layout checks of
-release 1.1's levels (`runs/release_1_2.rst`,
-section 6).
+CI (`.ci/run`) took 29.5 minutes on a clean checkout of the release commit `1ba8235` with nothing else on the
+machine, within its aim of 30 minutes: the function checks (12.0 minutes) beside the flow of release 1.1 and
+`eco1` and the grade's routing, then the own layout checks (17.4 minutes) beside the sign-off on the layouts.
+An earlier run on an idle machine, on `c510ae6` (the same CI and build), took 52.8 minutes; all runs on `1ba8235` were
+faster alike (the build of `make signoff` took 13.7 minutes against 35 on `eedfdae`), for a cause
+not found (`runs/release_1_2.rst`, section 7).
 
 ## What changed from release 1.0
 
@@ -110,7 +109,7 @@ The table gives each target of the specification at 1.40 GHz against the results
 `9bf58c1`: `make signoff` from a clean checkout, which rebuilds every level and the change, runs the project's
 own checks of both releases and then the sign-off of the slice, the released top and the changed top with
 `--record`, and then `signoff run --release` on the slice and the changed top. The same runs on release 1.2's
-commit `eedfdae` gave the same figures: the sign-off's figures of the three levels in `runs/signoff.csv` did
+commit `1ba8235` gave the same figures: the sign-off's figures of the three levels in `runs/signoff.csv` did
 not move (the released top's compared by its release run), and the own checks (`scripts/layout_checks.sh`, `scripts/eco_checks.sh eco1`) gave the figures below
 (`runs/release_1_2.rst`, section 4). "Top" is the changed top `tasu_top_eco1` with the unchanged slices; the
 released top's figures are the same where the table gives one figure. Run records are in [runs/](runs/), the
@@ -180,10 +179,11 @@ under it had ended 1 on a proved difference, as the same fault shows in this rel
 
 Open points and known weaknesses:
 
-- Release 1.2's `make signoff` lost its run of `tasu_top` to the out-of-memory killer (three tops beside the
-  own checks); the run was made again on the same build outside it and passed. The schedule of `make signoff` that keeps
-  two tops at most at once (after `eedfdae`) has not run as a whole.
-- CI took 52.8 minutes on an idle machine against its aim of 30 (`runs/release_1_2.rst`, section 6).
+- Memory: `make signoff` used up to 42.8 of the machine's 48 GB, and a top's `signoff run --release` at 7
+  threads ran out of it in its planted faults (`runs/release_1_2.rst`, section 2); release runs of a top are
+  made at 4 threads, alone or beside a slice's.
+- CI met its aim of 30 minutes in one run on an idle machine (29.5 minutes) and missed it in another on the
+  same work (52.8 minutes; `runs/release_1_2.rst`, section 7).
 - The slice's views of release 1.0 stay as 1.0 wrote them, because the released top's flow reads them and
   must rebuild unchanged. Against the slice's own layout they read up to 16.2 ps more pessimistic at SS on
   some array read-data inputs (hold of `kt_rdata[29]`), 11.1 ps at TT and 8.1 ps at FF
