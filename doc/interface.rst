@@ -164,6 +164,8 @@ a limit of 8 after reset, and release 1.1 changed it.
 * while the ports are in reset (section 7);
 * from the edge at which a pass's last quad is transferred until the answer and
   the tag sweep that follows it (section 4.3) have been issued;
+* after a tile's last answer and sweeps, until the unit holds a tag credit for
+  its closing word;
 * between tiles, until the tile buffer of the next tile is free (section 6).
 
 In every other cycle it is high, so a front end that offers a quad in every
@@ -209,7 +211,9 @@ layer.
 -----------
 
 Every tag word, the closing word included, uses one credit. Dispatch grants a
-credit by a one-cycle pulse on ``tag_credit``. The count is zero after reset.
+credit by a one-cycle pulse on ``tag_credit``. Each edge that samples
+``tag_credit`` high grants one credit, so pulses may be back to back. The
+count is zero after reset.
 At most 64 credits may be outstanding, which means granted and not yet used by
 a word. A pulse in the same cycle as a word is counted.
 
@@ -229,8 +233,12 @@ marked, and its pass-``p`` word is read with it. After the answer to a pass,
 positions that were touched and not marked are swept, one request per cycle
 and each on a credit. When a tile ends at its pass limit, every position
 touched on the last pass is swept as well. ``frag_ready`` stays low during a
-sweep. A sweep lasts at most 96 cycles when a credit is free in every cycle,
-plus any cycles spent waiting for credits.
+sweep. A sweep lasts at most 96 cycles when a credit is free in every cycle
+of the pass and the sweep, plus any cycles spent waiting for credits. At the
+pass limit, the sweep of the last pass's positions (sweep B) follows that of
+the unmarked ones (sweep A) after the same answer, and ``frag_ready`` then
+rises at most 131 cycles after the answer, plus waits for credits and for a
+busy tile buffer.
 
 5. Shaded return interface
 ==========================
@@ -295,9 +303,12 @@ pixel 0 to 3. The four pixels of a quad leave in four consecutive cycles,
 and at most eight cycles pass between the starts of two quads, so a tile
 drains in at most 512 cycles. ``drn_last`` marks pixel 255. Tiles drain
 strictly in the order in which they arrived. The receiver takes one pixel in
-every cycle and there is no backpressure.
+every cycle and there is no backpressure. Pixel 0 of a tile leaves at most 20
+cycles after the last of its closing word, the ``shd_credit`` pulse that frees
+its last shaded quad, and ``drn_last`` of the tile before it.
 
-A sample that received no blend in the tile drains as zero.
+A sample that received no blend in the tile drains as +0 (0x0000) in every
+channel.
 
 7. Reset
 ========
