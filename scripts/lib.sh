@@ -5,7 +5,11 @@
 # Sourced by test.sh, layout_checks.sh, eco_checks.sh and grade_checks.sh. A
 # check whose name is a key of signoff/pending and that misses prints OPEN and
 # does not count as failed; a pending key whose check passes is a stale row
-# and fails.
+# and fails. A key CHECK:ITEM lists one item of a check that prints a line
+# ending in MISS for each item that it misses, with the item's words before
+# the first two spaces and each space written as _ in the key. Such a check
+# is open when it ended with status 1 and each item that it missed has a row;
+# a row whose item did not miss is stale and fails.
 
 passed=0
 failed=0
@@ -18,14 +22,31 @@ pending_reason() {
   awk -v key="$1" '$1 == key { $1 = ""; sub(/^ +/, ""); print; found = 1 } END { exit !found }' signoff/pending
 }
 
+# Keys CHECK:ITEM of signoff/pending for one check, a line each
+pending_items() {
+  [ -f signoff/pending ] || return 0
+  awk -v key="$1" 'index($1, key ":") == 1 { print $1 }' signoff/pending
+}
+
+# Items that a check's log marks as missed, as keys CHECK:ITEM
+missed_items() {
+  sed -n 's/MISS$//p' "$2" | awk -v key="$1" -F '  +' '{ item = $1; gsub(/ /, "_", item); print key ":" item }' |
+    sort -u
+}
+
 report() {
   local name=$1
   local status=$2
   local note=$3
-  local reason
+  local log=${4:-}
+  local reason rows missed key reasons
+  rows=$(pending_items "$name")
   if [ "$status" -eq 0 ]; then
     if reason=$(pending_reason "$name"); then
       echo "FAIL $name passes, so its row in signoff/pending must go"
+      failed=$((failed + 1))
+    elif [ -n "$rows" ]; then
+      echo "FAIL $name passes, so its rows $(echo $rows) in signoff/pending must go"
       failed=$((failed + 1))
     else
       echo "PASS $name$note"
@@ -34,6 +55,20 @@ report() {
   elif reason=$(pending_reason "$name"); then
     echo "OPEN $name (pending: $reason)"
     open=$((open + 1))
+  elif [ -n "$rows" ] && [ -n "$log" ] && [ "$status" -eq 1 ] &&
+       missed=$(missed_items "$name" "$log") && [ -n "$missed" ] &&
+       [ -z "$(comm -23 <(echo "$missed") <(echo "$rows" | sort -u))" ]; then
+    if [ -n "$(comm -13 <(echo "$missed") <(echo "$rows" | sort -u))" ]; then
+      echo "FAIL $name: rows $(comm -13 <(echo "$missed") <(echo "$rows" | sort -u) | tr '\n' ' ')in signoff/pending did not miss, so they must go"
+      failed=$((failed + 1))
+    else
+      reasons=""
+      for key in $missed; do
+        reasons+="${reasons:+; }$key: $(pending_reason "$key")"
+      done
+      echo "OPEN $name (pending: $reasons)"
+      open=$((open + 1))
+    fi
   else
     echo "FAIL $name (log in $out/$name.log)"
     tail -n 5 "$out/$name.log"
@@ -45,7 +80,7 @@ check() {
   local name=$1
   shift
   "$@" > "$out/$name.log" 2>&1
-  report "$name" $? ""
+  report "$name" $? "" "$out/$name.log"
 }
 
 # Passes when a check ends with status 1 and marks each of the items, given
