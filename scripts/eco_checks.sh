@@ -10,7 +10,8 @@
 #   POWER_DIR=DIR    runs the workload in DIR instead of build/ECO/power
 #   HANDOFF_DIR=DIR  reads the release's hand-off from DIR, not build/handoff
 #
-# The checks run as five jobs side by side, at 14 threads in all: the
+# The checks run as six jobs side by side, at 15 threads in all: the flow
+# gate on the change's reports (one thread); the
 # netlists, layouts and reset (4 threads); flat timing (2); flat timing on
 # planted faults (2); the workload and idle power (4); the hand-off views (2).
 # Each job writes its lines to a file of its own, and the lines are printed
@@ -20,7 +21,7 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 
-usage="usage: $0 eco1 [netlists_and_layouts|flat_timing|flat_timing_faults|power|hand_off_views ...]"
+usage="usage: $0 eco1 [flow_gate|netlists_and_layouts|flat_timing|flat_timing_faults|power|hand_off_views ...]"
 eco=${1:-}
 case "$eco" in
   eco1) pass_limit_reset=16; release=1.1 ;;
@@ -28,7 +29,7 @@ case "$eco" in
 esac
 shift
 
-all_jobs=(netlists_and_layouts flat_timing flat_timing_faults power hand_off_views)
+all_jobs=(flow_gate netlists_and_layouts flat_timing flat_timing_faults power hand_off_views)
 jobs=("$@")
 [ $# -gt 0 ] || jobs=("${all_jobs[@]}")
 for job in "${jobs[@]}"; do
@@ -120,6 +121,23 @@ netlists_and_layouts() {
   misses cell_mix_slvt "top SLVT cells" bash -c \
     "plant slvt final.def &&
      scripts/cell_mix.tcl slice build/slice/final.def top $faults/slvt/build/$eco/final.def"
+}
+
+# ----------------------------------------------------------------------------
+# Routed slack, router violations and array clock lead of the changed top
+# ----------------------------------------------------------------------------
+# Read from the reports of the change's last stage, 12_eco; CI runs this job
+# alone.
+flow_gate() {
+  check flow_$eco scripts/flow_gate.py $eco "$top_dir/reports"
+
+  local reports=$faults/reports
+  mkdir -p "$reports"
+  cp "$top_dir"/reports/12_eco.*.rpt "$reports/" 2> /dev/null
+  sed -i 's/^fast hold slack .*/fast hold slack          -3.0 ps/' "$reports/12_eco.summary.rpt" 2> /dev/null
+  printf 'violation type: Short\n\tsrcs: net:planted\n\tbbox = (1.0000, 1.0000) - (1.0240, 1.0320) on Layer M3\n' \
+    >> "$reports/12_eco.check.rpt"
+  misses flow_gate_negative "hold at FF|router violations" scripts/flow_gate.py $eco "$reports"
 }
 
 # ----------------------------------------------------------------------------

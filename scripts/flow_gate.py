@@ -2,10 +2,12 @@
 # ============================================================================
 # flow_gate.py : routed slack and router violations of one level
 # ============================================================================
-# Usage: scripts/flow_gate.py LEVEL [REPORTS]    (slice, top, slice_1500 or
-# top_1500; the folder of the level's reports by default)
+# Usage: scripts/flow_gate.py LEVEL [REPORTS]    (slice, top, slice_1500,
+# top_1500 or eco1; the folder of the level's reports by default)
 # Exit 1 on negative slack, a router violation or, at the top, an array clock
 # lead outside its bounds; 2 when a report is missing or a line can't be read.
+# The levels are judged on the reports of their last stage: 11_eco of the
+# flow, and 12_eco of the metal-only change eco1 on the released top.
 
 import re
 import sys
@@ -25,14 +27,23 @@ FIGURES = {
 ARRAY_LEADS = {
     "top": {"fast": (30.0, None), "slow": (40.0, 90.0)},
     "top_1500": {"fast": (38.0, None), "slow": (70.0, 85.0)},
+    "eco1": {"fast": (30.0, None), "slow": (40.0, 90.0)},
 }
-LEVELS = ("slice", "top", "slice_1500", "top_1500")
+# Last stage of each level, and its build folder
+LEVELS = {
+    "slice": ("11_eco", "slice"),
+    "top": ("11_eco", "top"),
+    "slice_1500": ("11_eco", "slice_1500"),
+    "top_1500": ("11_eco", "top_1500"),
+    "eco1": ("12_eco", "eco1"),
+}
 ARRAY_BRANCHES = 16
 
 
-def array_leads(reports, wanted):
-    """Lead of each array branch at one corner, from 11_eco.hierarchy.rpt."""
-    path = reports / "11_eco.hierarchy.rpt"
+def array_leads(reports, stage, wanted):
+    """Lead of each array branch at one corner, from the stage's hierarchy
+    report."""
+    path = reports / f"{stage}.hierarchy.rpt"
     if not path.is_file():
         cannot(f"{path} is missing")
     corner = None
@@ -68,10 +79,11 @@ def cannot(text):
 def main():
     if len(sys.argv) not in (2, 3) or sys.argv[1] not in LEVELS:
         cannot(f"usage: flow_gate.py {'|'.join(LEVELS)} [REPORTS]")
-    reports = Path(sys.argv[2]) if len(sys.argv) == 3 else Path("build") / sys.argv[1] / "reports"
+    stage, folder = LEVELS[sys.argv[1]]
+    reports = Path(sys.argv[2]) if len(sys.argv) == 3 else Path("build") / folder / "reports"
 
     # Slack of the last stage
-    summary = reports / "11_eco.summary.rpt"
+    summary = reports / f"{stage}.summary.rpt"
     if not summary.is_file():
         cannot(f"{summary} is missing")
     values = {}
@@ -87,9 +99,10 @@ def main():
         cannot(f"{summary} has no {', '.join(missing)}")
 
     # Router violations left on the final layout, after the ECO stage's
-    # rounds on the markers of detailed routing
+    # rounds on the markers of detailed routing, or after the change's
+    # routing
     violations = 0
-    for name in ("11_eco.check.rpt",):
+    for name in (f"{stage}.check.rpt",):
         path = reports / name
         if not path.is_file():
             cannot(f"{path} is missing")
@@ -101,7 +114,7 @@ def main():
 
     # Array clock leads of the top, from the stage's clock report
     bounds = ARRAY_LEADS.get(sys.argv[1], {})
-    leads = {corner: array_leads(reports, corner) for corner in bounds}
+    leads = {corner: array_leads(reports, stage, corner) for corner in bounds}
 
     misses = 0
     for name, label in FIGURES.items():
