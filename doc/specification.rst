@@ -1046,6 +1046,11 @@ Throughput                ``frag_rate_pct`` and               as at 1.40 GHz
 Pass answer               within 22 cycles of the last quad   as at 1.40 GHz
 Cells                     52,800 in the slice and 22,000 in   twice the 26,400 and 11,000 cells of
                           the top, at most                    section 1
+Slice starting            62% +- 1%                           as at 1.40 GHz. Missed: the grade keeps
+utilization                                                   the core of release 1.1 for its pins
+                                                              (section 14.1), which its synthesis
+                                                              fills to 65.5%; listed as open in
+                                                              ``signoff/pending``
 Die area                  6,915 um2 for the slice and         the outlines of release 1.0 (section 12)
                           109,760 um2 for the top, at most
 ========================  ==================================  ========================================

@@ -372,14 +372,8 @@ if {$level eq "slice"} {
   set right  [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 2}]]
   set top    [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 3}]]
   set starting [expr {100 * $area / ($right - $left) / ($top - $bottom) * $scale * $scale / $dbu / $dbu}]
-  # A grade keeps the released core (specification, section 14.1), so its
-  # starting utilization follows from its synthesis and sized nothing.
-  if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
-    reported "starting utilization" [format "%.1f %%" $starting] "grade: core of release 1.1"
-  } else {
-    figure "starting utilization" [format "%.1f %%" $starting] "$utilization_target +- $utilization_band %" \
-      [expr {abs($starting - $utilization_target) <= $utilization_band}]
-  }
+  figure "starting utilization" [format "%.1f %%" $starting] "$utilization_target +- $utilization_band %" \
+    [expr {abs($starting - $utilization_target) <= $utilization_band}]
 
   # A placement denser than the placer's target density can't be spread
   # again by the flow's own settings.

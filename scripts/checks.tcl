@@ -153,12 +153,6 @@ proc figure {item measured target held {details {}}} {
   }
 }
 
-# A figure that is reported and not judged, with the reason in the target
-# column.
-proc reported {item measured reason} {
-  lappend ::figures [list $item $measured $reason "not judged"]
-}
-
 proc finish {title} {
   puts $title
   puts [format "%-32s %-22s %-30s %s" item measured target result]

@@ -15,7 +15,8 @@
 #                    build/handoff_GRADE
 #
 # The jobs run side by side in three rounds of at most 6 threads each: the
-# netlists, layouts and reset (2 threads), the slice's layout (2) and flat
+# flow gates on the levels' reports (one thread), the netlists, layouts and
+# reset (2), the slice's layout (2) and flat
 # timing (2); flat timing on planted faults (2) and the workload and idle
 # power (4); the hand-off views (2). Each job writes its lines to a file of
 # its own, and the lines of a round are printed job by job once all of its
@@ -26,7 +27,7 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 
-usage="usage: $0 1500 [netlists_and_layouts|slice_layout|flat_timing|flat_timing_faults|power|hand_off_views ...]"
+usage="usage: $0 1500 [flow_gates|netlists_and_layouts|slice_layout|flat_timing|flat_timing_faults|power|hand_off_views ...]"
 grade=${1:-}
 case "$grade" in
   1500) pass_limit_reset=16; period_ns=0.666; release=1.2 ;;
@@ -34,7 +35,7 @@ case "$grade" in
 esac
 shift
 
-rounds=("netlists_and_layouts slice_layout flat_timing" "flat_timing_faults power" "hand_off_views")
+rounds=("flow_gates netlists_and_layouts slice_layout flat_timing" "flat_timing_faults power" "hand_off_views")
 all_jobs=(${rounds[*]})
 jobs=("$@")
 [ $# -gt 0 ] || jobs=("${all_jobs[@]}")
@@ -148,27 +149,6 @@ netlists_and_layouts() {
   misses cell_mix_slvt "top SLVT cells" bash -c \
     "plant top slvt final.def &&
      GRADE=$grade scripts/cell_mix.tcl slice $slice_dir/final.def top $faults/top_slvt/build/top_$grade/final.def"
-
-  # --------------------------------------------------------------------------
-  # Routed slack, router violations and array clock lead of the top
-  # --------------------------------------------------------------------------
-  # The planted leads break the grade's bounds: at least 38 ps at FF, at most
-  # 85 ps at SS.
-  check flow_top scripts/flow_gate.py top_$grade "$top_dir/reports"
-
-  local reports=$faults/top_reports
-  mkdir -p "$reports"
-  cp "$top_dir"/reports/11_eco.*.rpt "$reports/" 2> /dev/null
-  sed -i '/corner *fast/,$ s/^u_slice3   north .*/u_slice3   north       200.0       25.0/' \
-    "$reports/11_eco.hierarchy.rpt" 2> /dev/null
-  misses flow_gate_array_lead "array lead at FF" scripts/flow_gate.py top_$grade "$reports"
-
-  reports=$faults/top_reports_slow
-  mkdir -p "$reports"
-  cp "$top_dir"/reports/11_eco.*.rpt "$reports/" 2> /dev/null
-  sed -i '0,/^u_slice3   north .*/s//u_slice3   north       200.0       95.0/' \
-    "$reports/11_eco.hierarchy.rpt" 2> /dev/null
-  misses flow_gate_array_lead_slow "array lead at SS, most" scripts/flow_gate.py top_$grade "$reports"
 }
 
 slice_layout() {
@@ -180,7 +160,7 @@ slice_layout() {
   local floorplan=$faults/slice_floorplan
   mkdir -p "$floorplan"
   cp "$slice_dir/2_floorplan.def" "$floorplan/" 2> /dev/null
-  check floorplan_slice env GRADE=$grade scripts/check_floorplan.tcl slice "$slice_dir/7_detail.def"
+  check floorplan_slice_$grade env GRADE=$grade scripts/check_floorplan.tcl slice "$slice_dir/7_detail.def"
   misses floorplan_faults "chain pin pairs|scan chains" bash -c \
     "python3 tests/layout_faults.py pin,scan $slice_dir/7_detail.def $floorplan/7_detail.def &&
      GRADE=$grade scripts/check_floorplan.tcl slice $floorplan/7_detail.def"
@@ -198,11 +178,17 @@ slice_layout() {
   misses pin_alignment_shifted "u_slice3 to u_slice4 frag" bash -c \
     "tests/slice_row.tcl $lef $faults/slice_row_shifted.def 4 &&
      GRADE=$grade scripts/pin_alignment.tcl $faults/slice_row_shifted.def $lef"
+}
 
-  # --------------------------------------------------------------------------
-  # Routed slack and router violations of the slice
-  # --------------------------------------------------------------------------
-  check flow_slice scripts/flow_gate.py slice_$grade "$slice_dir/reports"
+# ----------------------------------------------------------------------------
+# Routed slack, router violations and array clock lead of both levels
+# ----------------------------------------------------------------------------
+# Read from the reports of the flow's last stage; CI runs this job alone. The
+# planted leads break the grade's bounds: at least 38 ps at FF, at most 85 ps
+# at SS.
+flow_gates() {
+  check flow_slice_$grade scripts/flow_gate.py slice_$grade "$slice_dir/reports"
+  check flow_top_$grade scripts/flow_gate.py top_$grade "$top_dir/reports"
 
   local reports=$faults/slice_reports
   mkdir -p "$reports"
@@ -216,6 +202,21 @@ slice_layout() {
   printf 'violation type: Cut Spacing\n\tsrcs: net:planted\n\tbbox = (1.0000, 1.0000) - (1.0240, 1.0320) on Layer V5\n' \
     >> "$reports/11_eco.check.rpt"
   misses flow_gate_router "router violations" scripts/flow_gate.py slice_$grade "$reports"
+
+  reports=$faults/top_reports
+  mkdir -p "$reports"
+  cp "$top_dir"/reports/11_eco.*.rpt "$reports/" 2> /dev/null
+  sed -i 's/^worst setup slack .*/worst setup slack        -5.0 ps/' "$reports/11_eco.summary.rpt" 2> /dev/null
+  sed -i '/corner *fast/,$ s/^u_slice3   north .*/u_slice3   north       200.0       25.0/' \
+    "$reports/11_eco.hierarchy.rpt" 2> /dev/null
+  misses flow_gate_array_lead "setup at SS|array lead at FF" scripts/flow_gate.py top_$grade "$reports"
+
+  reports=$faults/top_reports_slow
+  mkdir -p "$reports"
+  cp "$top_dir"/reports/11_eco.*.rpt "$reports/" 2> /dev/null
+  sed -i '0,/^u_slice3   north .*/s//u_slice3   north       200.0       95.0/' \
+    "$reports/11_eco.hierarchy.rpt" 2> /dev/null
+  misses flow_gate_array_lead_slow "array lead at SS, most" scripts/flow_gate.py top_$grade "$reports"
 }
 
 # ----------------------------------------------------------------------------

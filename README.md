@@ -56,6 +56,7 @@ candidate's.
 | Idle power / full load, standard cells | at most 15% | 10.2% (9.890 of 97.343 mW) | `scripts/idle_power.tcl` |
 | `frag_rate_pct`, `blend_rate_pct` x 2 / `BLEND_LANES` | at least 99 | 99.69, 99.07 (2 lanes) | bench, test=workload |
 | Cells, slice / top (synthesized) | ceilings 52,800 / 22,000 (corrected plan 26,400 / 11,000) | 28,504 / 11,065 (all levels 237,805) | sign-off, size |
+| Slice starting utilization | 62% +- 1% | 65.5%, **missed**: the core of release 1.1 is kept for the pins; open in `signoff/pending` | `scripts/check_floorplan.tcl` in `scripts/grade_checks.sh 1500` |
 | Ports, pins, pin order, outline | as release 1.1 | 0 changes at both levels | sign-off, frozen |
 | Equivalence of the routed netlists | proved | both levels | `make equiv-slice_1500`, `make equiv-top_1500`, and in CI |
 
