@@ -37,9 +37,9 @@ sdc  = ["constraints/tasu_slice.shift.sdc"]
 # ----------------------------------------------------------------------------
 # Delays outside the slice, from the mean clock arrival. Inside the slice a
 # chain hop gets 360 ps on the side that crosses it and 300 ps on the side at
-# the west edge, an array read 534 ps, an array write 504 ps and the control
-# ports 260 ps, in both modes. The position strap is a constant in the top and
-# gets 50 ps outside.
+# the west edge, array read data 300 ps, array address and write data 440 ps
+# and the control ports 260 ps, in both modes (specification, section 11.4).
+# The position strap is a constant in the top and gets 50 ps outside.
 [[timing.port]]
 name      = ["frag_in_word*", "shd_in_word*", "drn_in_word*"]
 modes     = ["func"]
@@ -63,12 +63,12 @@ output_ns = [0.0, 0.414]
 [[timing.port]]
 name      = ["*_rdata*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.180]
+input_ns  = [0.0, 0.414]
 
 [[timing.port]]
 name      = ["kd0_*", "kd1_*", "kt_*", "col0_*", "col1_*"]
 modes     = ["func"]
-output_ns = [0.0, 0.210]
+output_ns = [0.0, 0.274]
 
 [[timing.port]]
 name      = ["rst_n", "scan_en", "scan_in*"]
@@ -108,12 +108,12 @@ output_ns = [0.0, 9.700]
 [[timing.port]]
 name      = ["*_rdata*"]
 modes     = ["shift"]
-input_ns  = [0.0, 9.466]
+input_ns  = [0.0, 9.700]
 
 [[timing.port]]
 name      = ["kd0_*", "kd1_*", "kt_*", "col0_*", "col1_*"]
 modes     = ["shift"]
-output_ns = [0.0, 9.496]
+output_ns = [0.0, 9.560]
 
 [[timing.port]]
 name      = ["rst_n", "scan_en", "scan_in*"]
