@@ -245,8 +245,10 @@ four jobs side by side at 12 threads in all, then `scripts/eco_checks.sh eco1`, 
 starting once its slice's has passed; the released top and the changed top take turns, so that at most two
 tops run at once. The grade's levels build with
 `make STAGE-slice_1500` and `make STAGE-top_1500`, and `make handoff-1500` gathers them in
-`build/handoff_1500/`. CI also builds both grade levels through detailed routing, runs the early sign-off on
-them and proves their netlists equal to the RTL.
+`build/handoff_1500/`. CI also builds both grade levels through detailed routing, runs the flow gates
+(`scripts/flow_gate.py`: routed slack, router violations, array clock leads) on them and on `eco1`, the early
+sign-off and the sign-off's groups placement, macros, grid and routing on them, and proves their netlists
+equal to the RTL; each fails CI unless `signoff/pending` lists it.
 
 The project needs the machine's `signoff` command (the sign-off), the team's synthesis, layout, simulation and
 equivalence tools (named, with their versions and the step each runs, in [tools/README.rst](tools/README.rst)),
