@@ -77,3 +77,8 @@ top_eco1_signoff_1ba8235,top,signoff,31.4,0,1.7,,0,3154.7,1ba8235
 slice_1500_release_1ba8235,slice_1500,signoff,12.4,0,6.3,,0,5002.8,1ba8235
 top_1500_release_1ba8235,top_1500,signoff,15.4,0,0.8,,0,3178.7,1ba8235
 top_release_1ba8235,top,signoff,31.4,0,1.7,,0,3154.7,1ba8235
+slice_signoff_f3bf199,slice,signoff,15.0,0,7.3,,0,4823.5,f3bf199
+slice_1500_signoff_f3bf199,slice_1500,signoff,12.4,0,6.3,,0,5002.8,f3bf199
+top_signoff_f3bf199,top,signoff,31.4,0,1.7,,0,3154.7,f3bf199
+top_1500_signoff_f3bf199,top_1500,signoff,15.4,0,0.8,,0,3178.7,f3bf199
+top_eco1_signoff_f3bf199,top,signoff,31.4,0,1.7,,0,3154.7,f3bf199

@@ -16,7 +16,7 @@ rebuilt every level of both grades, ran the project's own checks and ended `SIGN
 configurations (exit 0, 136 minutes); `signoff run --release` on the same build then ended `SIGNOFF PASS` on
 `tasu_slice_1500`, `tasu_top_1500` and `tasu_top` ([runs/release_1_2.rst](runs/release_1_2.rst), which also
 gives the first attempt on commit `eedfdae`, whose `make signoff` lost a run for memory). Later commits
-change only records and docs.
+change records, docs and checks, not the layouts (see "Checks after release 1.2").
 
 Release 1.1 is commit `9bf58c1`: the routed top of release 1.0 with the metal-only change `eco1`, which sets
 the pass limit after reset to 16 instead of 8, and the slice of release 1.0 ([runs/release_1_1.rst](runs/release_1_1.rst)).
@@ -80,6 +80,31 @@ machine, within its aim of 30 minutes: the function checks (12.0 minutes) beside
 An earlier run on an idle machine, on `c510ae6` (the same CI and build), took 52.8 minutes; all runs on `1ba8235` were
 faster alike (the build of `make signoff` took 13.7 minutes against 35 on `eedfdae`), for a cause
 not found (`runs/release_1_2.rst`, section 7).
+
+## Checks after release 1.2
+
+Commits after `1ba8235` up to `de46211` make three checks as strict as the requirements and the specification
+ask, with the layouts of release 1.2 unchanged ([runs/checks_1_2.rst](runs/checks_1_2.rst)):
+
+- CI now runs the flow gates (routed slack, router violations, array clock leads) of both grade levels and of
+  `eco1`'s changed top, and the sign-off's groups placement, macros, grid and routing on both grade levels.
+  Each gate was seen to fail on a planted report.
+- The slice's sign-off holds its array ports to the derived budgets of specification section 11.4 (414 ps on
+  read data, 274 ps on address and write in `func`; 9.700 and 9.560 ns in `shift`) in place of stale bars up to
+  234 ps looser. The slice's sign-off passed again on its released layout with them: `SIGNOFF PASS tasu_slice` (27 checks;
+  setup +15.0 ps, hold +7.3 ps, as before).
+- The grade's floorplan check judges the slice's starting utilization, which misses: 65.5% against 62 +- 1%,
+  because the grade keeps release 1.1's slice core for its pins. The miss stands in
+  [signoff/pending](signoff/pending) as `floorplan_slice_1500:starting_utilization`; a row `CHECK:ITEM` covers
+  only that item, so the check's other items still fail it.
+
+Status on commit `f3bf199` (`de46211` and a README sentence): `make signoff THREADS=8`, on a build folder that
+the same sources had filled from empty, ended with exit 0 after 195 minutes, with `SIGNOFF PASS` for `tasu_slice` (27 passed),
+`tasu_slice_1500` (28), `tasu_top` (29), `tasu_top_1500` (30) and `tasu_top_eco1` (30), all with `--record` and with
+`runs/signoff.csv` unchanged. The own checks ended `46 passed, 0 failed` (`scripts/layout_checks.sh`), `33
+passed, 0 failed` (`scripts/eco_checks.sh eco1`) and `46 passed, 0 failed` with `1 open` (`scripts/grade_checks.sh
+1500`: the starting utilization). CI (`.ci/run`) passed on a clean checkout of `de46211` in 41.0 minutes on an
+idle machine. Release 1.2 stays commit `1ba8235`: its layouts, views and sign-off figures are unchanged.
 
 ## What changed from release 1.0
 
@@ -162,7 +187,7 @@ the changed top keeps the released top's layout but for metal. Release 1.2's sta
 (29) and `tasu_top_eco1` (30); the own checks of both releases ended `46 passed, 0 failed`
 (`scripts/layout_checks.sh`) and `31 passed, 0 failed` (`scripts/eco_checks.sh eco1`). `signoff run
 --release` on the same build then ended `SIGNOFF PASS` on the slice (29 checks, with 9 planted faults of the own checks caught) and on the changed top
-(32 checks, with 7 planted faults of the own checks caught). [signoff/pending](signoff/pending) is empty. CI (`.ci/run`) passed on clean checkouts of `04259ef` (58.9 minutes) and `601ae7d`, whose `.ci/run` moves
+(32 checks, with 7 planted faults of the own checks caught). [signoff/pending](signoff/pending) was empty then. CI (`.ci/run`) passed on clean checkouts of `04259ef` (58.9 minutes) and `601ae7d`, whose `.ci/run` moves
 the changed top's mutant runs out of CI (50.0 minutes); both ran beside the release build, so they do not
 show the aim of 30 minutes met on an idle machine, and the second's first part took 16.8 minutes against 28.2. The run records are
 [runs/release_1_1.rst](runs/release_1_1.rst), [runs/eco1.rst](runs/eco1.rst),
@@ -180,6 +205,11 @@ under it had ended 1 on a proved difference, as the same fault shows in this rel
 
 Open points and known weaknesses:
 
+- The grade's slice starts at 65.5% utilization against the required 62 +- 1%, in the core of release 1.1 that
+  it keeps for its pins (listed in `signoff/pending`; `runs/checks_1_2.rst`, section 5).
+- CI took 41.0 minutes on a clean checkout of `de46211` on an idle machine, over its aim of 30; the machine was
+  slower that day on unchanged work, and CI of `1ba8235` was not run beside it (`runs/checks_1_2.rst`,
+  section 3).
 - Memory: `make signoff` used up to 42.8 of the machine's 48 GB, and a top's `signoff run --release` at 7
   threads ran out of it in its planted faults (`runs/release_1_2.rst`, section 2); release runs of a top are
   made at 4 threads, alone or beside a slice's.
