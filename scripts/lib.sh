@@ -5,11 +5,12 @@
 # Sourced by test.sh, layout_checks.sh, eco_checks.sh and grade_checks.sh. A
 # check whose name is a key of signoff/pending and that misses prints OPEN and
 # does not count as failed; a pending key whose check passes is a stale row
-# and fails. A key CHECK:ITEM lists one item of a check that prints a line
+# and fails. A key CHECK.ITEM lists one item of a check that prints a line
 # ending in MISS for each item that it misses, with the item's words before
 # the first two spaces and each space written as _ in the key. Such a check
 # is open when it ended with status 1 and each item that it missed has a row;
-# a row whose item did not miss is stale and fails.
+# a row whose item did not miss is stale and fails. Keys hold no colon, which
+# marks the sign-off's own rows.
 
 passed=0
 failed=0
@@ -22,15 +23,15 @@ pending_reason() {
   awk -v key="$1" '$1 == key { $1 = ""; sub(/^ +/, ""); print; found = 1 } END { exit !found }' signoff/pending
 }
 
-# Keys CHECK:ITEM of signoff/pending for one check, a line each
+# Keys CHECK.ITEM of signoff/pending for one check, a line each
 pending_items() {
   [ -f signoff/pending ] || return 0
-  awk -v key="$1" 'index($1, key ":") == 1 { print $1 }' signoff/pending
+  awk -v key="$1" 'index($1, key ".") == 1 { print $1 }' signoff/pending
 }
 
-# Items that a check's log marks as missed, as keys CHECK:ITEM
+# Items that a check's log marks as missed, as keys CHECK.ITEM
 missed_items() {
-  sed -n 's/MISS$//p' "$2" | awk -v key="$1" -F '  +' '{ item = $1; gsub(/ /, "_", item); print key ":" item }' |
+  sed -n 's/MISS$//p' "$2" | awk -v key="$1" -F '  +' '{ item = $1; gsub(/ /, "_", item); print key "." item }' |
     sort -u
 }
 
