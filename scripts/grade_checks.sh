@@ -14,11 +14,11 @@
 #   HANDOFF_DIR=DIR  reads the grade's hand-off from DIR, not
 #                    build/handoff_GRADE
 #
-# The jobs run side by side in three rounds of at most 6 threads each: the
+# The jobs run side by side in three rounds of at most 7 threads each: the
 # flow gates on the levels' reports (one thread), the netlists, layouts and
-# reset (2), the slice's layout (2) and flat
-# timing (2); flat timing on planted faults (2) and the workload and idle
-# power (4); the hand-off views (2). Each job writes its lines to a file of
+# reset (2), the slice's layout (2) and flat timing (2); flat timing on
+# planted faults (2) and the workload and idle power (4); the floorplan
+# checks of both levels (2) and the hand-off views (2). Each job writes its lines to a file of
 # its own, and the lines of a round are printed job by job once all of its
 # jobs have ended. The timing views are timed against the grade's levels in
 # build/, as make names them.
@@ -27,7 +27,7 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 
-usage="usage: $0 1500 [flow_gates|netlists_and_layouts|slice_layout|flat_timing|flat_timing_faults|power|hand_off_views ...]"
+usage="usage: $0 1500 [flow_gates|floorplans|netlists_and_layouts|slice_layout|flat_timing|flat_timing_faults|power|hand_off_views ...]"
 grade=${1:-}
 case "$grade" in
   1500) pass_limit_reset=16; period_ns=0.666; release=1.2 ;;
@@ -35,7 +35,7 @@ case "$grade" in
 esac
 shift
 
-rounds=("flow_gates netlists_and_layouts slice_layout flat_timing" "flat_timing_faults power" "hand_off_views")
+rounds=("flow_gates netlists_and_layouts slice_layout flat_timing" "flat_timing_faults power" "floorplans hand_off_views")
 all_jobs=(${rounds[*]})
 jobs=("$@")
 [ $# -gt 0 ] || jobs=("${all_jobs[@]}")
@@ -151,19 +151,33 @@ netlists_and_layouts() {
      GRADE=$grade scripts/cell_mix.tcl slice $slice_dir/final.def top $faults/top_slvt/build/top_$grade/final.def"
 }
 
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets of both placed levels, and planted faults
+# ----------------------------------------------------------------------------
+# Read from the placed layouts that the flow wrote; CI runs this job. The
+# floorplan check reads the floorplan DEF that lies beside the one it checks,
+# so a copy goes with each faulted DEF.
+floorplans() {
+  local level
+  for level in slice top; do
+    local from=$slice_dir
+    [ $level = top ] && from=$top_dir
+    mkdir -p "$faults/${level}_floorplan"
+    cp "$from/2_floorplan.def" "$faults/${level}_floorplan/" 2> /dev/null
+    check floorplan_${level}_$grade env GRADE=$grade scripts/check_floorplan.tcl $level "$from/7_detail.def"
+  done
+  misses floorplan_faults "chain pin pairs|scan chains" bash -c \
+    "python3 tests/layout_faults.py pin,scan $slice_dir/7_detail.def $faults/slice_floorplan/7_detail.def &&
+     GRADE=$grade scripts/check_floorplan.tcl slice $faults/slice_floorplan/7_detail.def"
+  misses floorplan_top_faults "slice row|arrays" bash -c \
+    "python3 tests/layout_faults.py array,raise $top_dir/7_detail.def $faults/top_floorplan/7_detail.def &&
+     GRADE=$grade scripts/check_floorplan.tcl top $faults/top_floorplan/7_detail.def"
+}
+
 slice_layout() {
   # --------------------------------------------------------------------------
-  # Floorplan, chains and cell mix of the slice, and their planted faults
+  # Cell mix of the slice, and its planted faults
   # --------------------------------------------------------------------------
-  # The floorplan check reads the floorplan DEF that lies beside the one it
-  # checks, so a copy goes with the faulted DEF.
-  local floorplan=$faults/slice_floorplan
-  mkdir -p "$floorplan"
-  cp "$slice_dir/2_floorplan.def" "$floorplan/" 2> /dev/null
-  check floorplan_slice_$grade env GRADE=$grade scripts/check_floorplan.tcl slice "$slice_dir/7_detail.def"
-  misses floorplan_faults "chain pin pairs|scan chains" bash -c \
-    "python3 tests/layout_faults.py pin,scan $slice_dir/7_detail.def $floorplan/7_detail.def &&
-     GRADE=$grade scripts/check_floorplan.tcl slice $floorplan/7_detail.def"
   misses cell_mix_slice_faults "slice hold buffer area|slice SLVT cells" bash -c \
     "python3 tests/layout_faults.py slvt,hold $slice_dir/final.def $faults/slice_final.def &&
      GRADE=$grade scripts/cell_mix.tcl slice $faults/slice_final.def"

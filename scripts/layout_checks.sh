@@ -65,12 +65,17 @@ netlists_and_layouts() {
   # Layout checks on planted faults
   # --------------------------------------------------------------------------
   # The floorplan check reads the floorplan DEF that lies beside the one it
-  # checks, so a copy goes with the faulted DEF.
+  # checks, so a copy goes with each faulted DEF.
   cp build/slice/2_floorplan.def "$faults/" 2> /dev/null
+  mkdir -p "$faults/top_floorplan"
+  cp build/top/2_floorplan.def "$faults/top_floorplan/" 2> /dev/null
 
   misses floorplan_faults "chain pin pairs|scan chains" bash -c \
     "python3 tests/layout_faults.py pin,scan build/slice/7_detail.def $faults/7_detail.def &&
      scripts/check_floorplan.tcl slice $faults/7_detail.def"
+  misses floorplan_top_faults "slice row|arrays" bash -c \
+    "python3 tests/layout_faults.py array,raise build/top/7_detail.def $faults/top_floorplan/7_detail.def &&
+     scripts/check_floorplan.tcl top $faults/top_floorplan/7_detail.def"
   check pin_alignment_row bash -c \
     "tests/slice_row.tcl build/slice/views/tasu_slice.lef $faults/slice_row.def &&
      scripts/pin_alignment.tcl $faults/slice_row.def build/slice/views/tasu_slice.lef"

@@ -3,7 +3,8 @@
 # layout_faults.py : copy of a DEF with planted layout faults
 # ============================================================================
 # Usage: tests/layout_faults.py FAULT[,FAULT...] IN_DEF OUT_DEF, with FAULT
-# one of pin, scan, slvt and hold.
+# one of pin, scan, slvt and hold (a slice's DEF), and array and raise (the
+# top's).
 
 import re
 import sys
@@ -13,6 +14,7 @@ import sys
 # ----------------------------------------------------------------------------
 PIN = "frag_out_word[5]"
 M4_PITCH_UM = 0.048
+ROW_UM = 0.27
 
 
 def move_pin(text):
@@ -45,7 +47,22 @@ def hold_names(text):
     return re.sub(r"\b(?:input|output)(\d+)\b", lambda match: f"hold{1000000 + int(match.group(1))}", text)
 
 
-FAULTS = {"pin": move_pin, "scan": open_scan, "slvt": to_slvt, "hold": hold_names}
+def flip_array(text):
+    """Mirrors the first array about the x axis (FS, not R0 or MY)."""
+    place = re.compile(r"(- \S+ fakeregfile_128x64 \+ (?:FIXED|PLACED) \( -?\d+ -?\d+ \) )(\w+)").search(text)
+    return text[:place.start(2)] + "FS" + text[place.end(2):]
+
+
+def raise_slice(text):
+    """Raises u_slice3 by four rows, out of the slices' row."""
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    step = round(4 * ROW_UM * units)
+    place = re.compile(r"(- u_slice3 tasu_slice \+ (?:FIXED|PLACED) \( -?\d+ )(-?\d+)").search(text)
+    return text[:place.start(2)] + str(int(place.group(2)) + step) + text[place.end(2):]
+
+
+FAULTS = {"pin": move_pin, "scan": open_scan, "slvt": to_slvt, "hold": hold_names,
+          "array": flip_array, "raise": raise_slice}
 
 
 def main():
