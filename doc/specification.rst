@@ -800,6 +800,15 @@ Cycles in which ``frag_ready`` is low for a sweep or a busy tile buffer
 count against ``frag_rate_pct``. Drain slots and hazard holds count against
 ``blend_rate_pct``. The bench also prints ``blend_lanes``.
 
+At two lanes, the count of every layout, the workload gives
+``frag_rate_pct`` 99.69 and ``blend_rate_pct`` 99.07. At one lane
+``frag_rate_pct`` is 97.17 and misses its target, and ``blend_rate_pct`` is
+49.85 (99.70 x 2 / 1): the blend of each tile's shaded quads takes twice as
+long, and the front end waits for a tile buffer. The miss is listed in
+``signoff/pending`` as ``bench_workload_lanes1.frag_rate_pct``. ``make test``
+prints both sets of figures (checks ``bench_workload_lanes2`` and
+``bench_workload_lanes1``).
+
 11.3 Port budgets of the top
 ----------------------------
 

@@ -32,6 +32,22 @@ for run in $runs; do
 done
 
 # ----------------------------------------------------------------------------
+# Throughput of the sustained workload at two blend lanes and at one
+# ----------------------------------------------------------------------------
+# Specification section 11.2: frag_rate_pct and blend_rate_pct x 2 /
+# BLEND_LANES at least 99. The one-lane run is a copy of the sources with
+# BLEND_LANES = 1 in the package, as make LANES=1 builds it.
+check bench_workload_lanes2 python3 scripts/bench_rates.py 2 build/bench/poppy/workload.log
+lanes1=$out/lanes1/src
+rm -rf "$lanes1"
+mkdir -p "$lanes1"
+check lanes1_source bash -c "cp -r rtl models tb tests designs $lanes1/ &&
+  sed -i -e 's/\(parameter int BLEND_LANES *= *\)[0-9]*/\11/' $lanes1/rtl/tasu_pkg.sv &&
+  grep -q 'BLEND_LANES *= *1;' $lanes1/rtl/tasu_pkg.sv"
+check bench_workload_lanes1 bash -c "SOURCE_ROOT=$lanes1 tools/sim_rtl.sh workload &&
+  python3 scripts/bench_rates.py 1 $out/lanes1/bench/src/workload.log"
+
+# ----------------------------------------------------------------------------
 # Four-state reset of the top RTL, and its run on a lost reset
 # ----------------------------------------------------------------------------
 check reset_xcheck tools/reset_xcheck.sh
