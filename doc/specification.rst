@@ -778,14 +778,17 @@ Idle power                    15%         of full load on the sustained workload
 ---------------
 
 The bench prints two throughput figures over the sustained workload
-(``test=workload``): 18 tiles of 161 to 293 quads, peeled in 3 to 6 passes
-(483 to 1,758 quads a tile over all its passes), of which 17 end by finding
-no layer and one at a pass limit of 3. Dispatch holds 64 tag credits and
-returns each 1 to 4 cycles after the word that used it, and returns a tile's
-shaded quads in one burst 16 cycles after its closing word. A tile drains in
-at least 256 cycles, so tiles of fewer than about 256 quads over all their
-passes hold the front end below one quad per cycle. The figures are defined
-in the following table.
+(``test=workload``): 18 tiles of 161 to 293 quads and 189 to 450 shaded
+quads, peeled in 3 to 6 passes (483 to 1,758 quads a tile over all its
+passes), of which 17 end by finding no layer and one at a pass limit of 3.
+Dispatch holds 64 tag credits and returns each 1 to 4 cycles after the word
+that used it, and returns a tile's shaded quads in one burst 16 cycles after
+its closing word. A tile's buffer is free only after its last pixel, so the
+front end keeps one quad per cycle only while each tile's passes last longer
+than the tile before it takes from its last answer to its last pixel: the
+return and blend of its shaded quads (one per cycle at two lanes, one per two
+cycles at one) and a drain of at least 256 cycles. The figures are defined in
+the following table.
 
 =======================  =================================================  =====================
 Figure                   Definition                                         Target
