@@ -16,7 +16,7 @@ rebuilt every level of both grades, ran the project's own checks and ended `SIGN
 configurations (exit 0, 136 minutes); `signoff run --release` on the same build then ended `SIGNOFF PASS` on
 `tasu_slice_1500`, `tasu_top_1500` and `tasu_top` ([runs/release_1_2.rst](runs/release_1_2.rst), which also
 gives the first attempt on commit `eedfdae`, whose `make signoff` lost a run for memory). Later commits
-change records, docs and checks, not the layouts (see "Checks after release 1.2").
+change records, docs and checks, not the layouts (see "Status").
 
 Release 1.1 is commit `9bf58c1`: the routed top of release 1.0 with the metal-only change `eco1`, which sets
 the pass limit after reset to 16 instead of 8, and the slice of release 1.0 ([runs/release_1_1.rst](runs/release_1_1.rst)).
@@ -56,7 +56,8 @@ candidate's.
 | Idle power / full load, standard cells | at most 15% | 10.2% (9.890 of 97.343 mW) | `scripts/idle_power.tcl` |
 | `frag_rate_pct`, `blend_rate_pct` x 2 / `BLEND_LANES` | at least 99 | 99.69, 99.07 (2 lanes) | bench, test=workload |
 | Cells, slice / top (synthesized) | ceilings 52,800 / 22,000 (corrected plan 26,400 / 11,000) | 28,504 / 11,065 (all levels 237,805) | sign-off, size |
-| Slice starting utilization | 62% +- 1% | 65.5%, **missed**: the core of release 1.1 is kept for the pins; open in `signoff/pending` | `scripts/check_floorplan.tcl` in `scripts/grade_checks.sh 1500` |
+| Slice starting utilization | 62% +- 1% | 65.5%, **missed**: the core of release 1.1 is kept for the pins; open in `signoff/pending` as `floorplan_slice_1500.starting_utilization` | `scripts/check_floorplan.tcl` in `scripts/grade_checks.sh 1500` and in CI |
+| Floorplan and scan targets, slice / top (placed) | as at 1.40 GHz | all items but the starting utilization met / 13 of 13 met | `scripts/check_floorplan.tcl` in `scripts/grade_checks.sh 1500` and in CI, on `2623e37` |
 | Ports, pins, pin order, outline | as release 1.1 | 0 changes at both levels | sign-off, frozen |
 | Equivalence of the routed netlists | proved | both levels | `make equiv-slice_1500`, `make equiv-top_1500`, and in CI |
 
@@ -80,31 +81,6 @@ machine, within its aim of 30 minutes: the function checks (12.0 minutes) beside
 An earlier run on an idle machine, on `c510ae6` (the same CI and build), took 52.8 minutes; all runs on `1ba8235` were
 faster alike (the build of `make signoff` took 13.7 minutes against 35 on `eedfdae`), for a cause
 not found (`runs/release_1_2.rst`, section 7).
-
-## Checks after release 1.2
-
-Commits after `1ba8235` up to `de46211` make three checks as strict as the requirements and the specification
-ask, with the layouts of release 1.2 unchanged ([runs/checks_1_2.rst](runs/checks_1_2.rst)):
-
-- CI now runs the flow gates (routed slack, router violations, array clock leads) of both grade levels and of
-  `eco1`'s changed top, and the sign-off's groups placement, macros, grid and routing on both grade levels.
-  Each gate was seen to fail on a planted report.
-- The slice's sign-off holds its array ports to the derived budgets of specification section 11.4 (414 ps on
-  read data, 274 ps on address and write in `func`; 9.700 and 9.560 ns in `shift`) in place of stale bars up to
-  234 ps looser. The slice's sign-off passed again on its released layout with them: `SIGNOFF PASS tasu_slice` (27 checks;
-  setup +15.0 ps, hold +7.3 ps, as before).
-- The grade's floorplan check judges the slice's starting utilization, which misses: 65.5% against 62 +- 1%,
-  because the grade keeps release 1.1's slice core for its pins. The miss stands in
-  [signoff/pending](signoff/pending) as `floorplan_slice_1500:starting_utilization`; a row `CHECK:ITEM` covers
-  only that item, so the check's other items still fail it.
-
-Status on commit `f3bf199` (`de46211` and a README sentence): `make signoff THREADS=8`, on a build folder that
-the same sources had filled from empty, ended with exit 0 after 195 minutes, with `SIGNOFF PASS` for `tasu_slice` (27 passed),
-`tasu_slice_1500` (28), `tasu_top` (29), `tasu_top_1500` (30) and `tasu_top_eco1` (30), all with `--record` and with
-`runs/signoff.csv` unchanged. The own checks ended `46 passed, 0 failed` (`scripts/layout_checks.sh`), `33
-passed, 0 failed` (`scripts/eco_checks.sh eco1`) and `46 passed, 0 failed` with `1 open` (`scripts/grade_checks.sh
-1500`: the starting utilization). CI (`.ci/run`) passed on a clean checkout of `de46211` in 41.0 minutes on an
-idle machine. Release 1.2 stays commit `1ba8235`: its layouts, views and sign-off figures are unchanged.
 
 ## What changed from release 1.0
 
@@ -159,8 +135,8 @@ figures of the sign-off in [runs/signoff.csv](runs/signoff.csv) and one table of
 | Static IR drop (top share 2.0%) | 2.0% | 1.46% VDD, 1.36% VSS | top sign-off, ir |
 | Power at TT, whole unit | reported | 512.0 mW (501.5 mW in the 40 arrays) | top sign-off, power |
 | Idle power / full load, standard cells | at most 15% | 10.3% (9.24 of 89.92 mW) | `scripts/idle_power.tcl` |
-| `frag_rate_pct` | at least 99 | 99.69 | bench, test=workload |
-| `blend_rate_pct` x 2 / `BLEND_LANES` | at least 99 | 99.07 (2 lanes) | bench, test=workload |
+| `frag_rate_pct` | at least 99 | 99.69 at 2 lanes (every layout); 97.17 at 1 lane, **missed**, open in `signoff/pending` as `bench_workload_lanes1.frag_rate_pct` | bench, test=workload; at 1 lane `make test`, `bench_workload_lanes1` |
+| `blend_rate_pct` x 2 / `BLEND_LANES` | at least 99 | 99.07 at 2 lanes; 99.70 at 1 lane | bench, test=workload; at 1 lane `make test`, `bench_workload_lanes1` |
 | Pass answer after the last quad | 22 cycles | 17 cycles | bench assertion, every run |
 | Pass limit after reset | 16 (1.0: 8) | 16 (register 0, known) on the patched RTL and the changed netlist; 8 on the released ones | `tools/reset_xcheck.sh`, run `resetlimit` |
 | Cells, slice / top / all (synthesized) | corrected plan 26,400 / 11,000 / 222,000 | 26,419 / 11,021 (released top 11,078) / 222,373 | sign-off, size |
@@ -178,6 +154,20 @@ figures of the sign-off in [runs/signoff.csv](runs/signoff.csv) and one table of
 | Router violations, overflow | none | 0 and 0 at both levels; 0 in the change | `scripts/flow_gate.py`, route stage, `12_eco` |
 
 ## Status
+
+Status on commit `2623e37`: the layouts, views and sign-off figures are release 1.2's (`1ba8235`); later commits
+change checks, records and documents only. `make signoff THREADS=8` on `f3bf199`, with the same flow
+inputs, ended with exit 0 (195 minutes) and `SIGNOFF PASS` for `tasu_slice` (27 checks), `tasu_slice_1500`
+(28), `tasu_top` (29), `tasu_top_1500` (30) and `tasu_top_eco1` (30), with `runs/signoff.csv` unchanged
+([runs/checks_1_2.rst](runs/checks_1_2.rst)). The slice's sign-off holds its array ports to the budgets of
+specification section 11.4 (414 ps on read data and 274 ps on address and write in `func`; 9.700 and
+9.560 ns in `shift`). The own checks on those layouts, run on `2623e37`, ended `47 passed, 0 failed` (`scripts/layout_checks.sh`),
+`33 passed, 0 failed` (`scripts/eco_checks.sh eco1`) and `48 passed, 0 failed` with `1 open`
+(`scripts/grade_checks.sh 1500`), and `make test` ended `35 passed, 0 failed` with `1 open`.
+CI (`.ci/run`) passed on a clean checkout of `2623e37` in 53.1 minutes on an idle machine
+([runs/checks_1_2_b.rst](runs/checks_1_2_b.rst)). The unit is not signed off in full: two items stand open in
+[signoff/pending](signoff/pending), the grade's slice starting utilization (65.5% against 62 +- 1%) and
+`frag_rate_pct` at one blend lane (97.17 against 99), a count that no layout has.
 
 The RTL in `rtl/` is that of release 1.0, frozen at commit `cdb920f` apart from the simulation-only qualifier
 of its assertions; release 1.1's function change stands in `eco/`. The slice's core (51.084 x 127.710 um in a
@@ -205,16 +195,21 @@ under it had ended 1 on a proved difference, as the same fault shows in this rel
 
 Open points and known weaknesses:
 
+- At one blend lane, `frag_rate_pct` on the sustained workload is 97.17 against at least 99 (listed in
+  `signoff/pending` as `bench_workload_lanes1.frag_rate_pct`). A tile's buffer is free only after its last
+  pixel, and at one lane the blend of the shaded quads that return after its closing word takes two cycles
+  each before the drain, so the tile after next waits where a tile has few quads over all its passes. Every
+  layout has two lanes, where the figure is 99.69.
 - The grade's slice starts at 65.5% utilization against the required 62 +- 1%, in the core of release 1.1 that
-  it keeps for its pins (listed in `signoff/pending`; `runs/checks_1_2.rst`, section 5).
-- CI took 41.0 minutes on a clean checkout of `de46211` on an idle machine, over its aim of 30; the machine was
-  slower that day on unchanged work, and CI of `1ba8235` was not run beside it (`runs/checks_1_2.rst`,
-  section 3).
+  it keeps for its pins (listed in `signoff/pending` as `floorplan_slice_1500.starting_utilization`;
+  `runs/checks_1_2.rst`, section 5).
+- CI took 53.1 minutes on a clean checkout of `2623e37` on an idle machine, over its aim of 30 (41.0 on
+  `de46211`; 29.5 on `1ba8235` and 52.8 on `c510ae6`, with the same CI and build). The work added since
+  `de46211` takes under a minute; jobs that did not change ran slower, the own layout checks 32.6 minutes
+  against 23.9 (`runs/checks_1_2_b.rst`, section 4; `runs/release_1_2.rst`, section 7).
 - Memory: `make signoff` used up to 42.8 of the machine's 48 GB, and a top's `signoff run --release` at 7
   threads ran out of it in its planted faults (`runs/release_1_2.rst`, section 2); release runs of a top are
   made at 4 threads, alone or beside a slice's.
-- CI met its aim of 30 minutes in one run on an idle machine (29.5 minutes) and missed it in another on the
-  same work (52.8 minutes; `runs/release_1_2.rst`, section 7).
 - The slice's views of release 1.0 stay as 1.0 wrote them, because the released top's flow reads them and
   must rebuild unchanged. Against the slice's own layout they read up to 16.2 ps more pessimistic at SS on
   some array read-data inputs (hold of `kt_rdata[29]`), 11.1 ps at TT and 8.1 ps at FF
@@ -258,9 +253,12 @@ The test command is
     make test
 
 It runs the reference model's self-test, checks the committed vectors against their generator, runs every
-testbench run on the RTL in the team simulator and the four-state reset check, then builds the patched copy of
+testbench run on the RTL in the team simulator, holds the sustained workload's throughput figures to their
+targets at two blend lanes and, on a copy of the sources with `BLEND_LANES` = 1, at one
+(`scripts/bench_rates.py`), and runs the four-state reset check. It then builds the patched copy of
 `eco1`, runs the patched model's self-test and every run of the patched bench on it, sees the run
-`resetlimit` fail on the released RTL, and ends with a line `N passed, N failed`. `.ci/run` calls it beside
+`resetlimit` fail on the released RTL, and ends with the count of checks open in `signoff/pending` and a
+line `N passed, N failed`. `.ci/run` calls it beside
 the flow at full size, then the sign-off on the layouts beside the layout checks.
 
 Each flow stage is a make target `STAGE-LEVEL`, for example `make route-slice` or `make gds-top`, and runs the
@@ -276,9 +274,11 @@ starting once its slice's has passed; the released top and the changed top take 
 tops run at once. The grade's levels build with
 `make STAGE-slice_1500` and `make STAGE-top_1500`, and `make handoff-1500` gathers them in
 `build/handoff_1500/`. CI also builds both grade levels through detailed routing, runs the flow gates
-(`scripts/flow_gate.py`: routed slack, router violations, array clock leads) on them and on `eco1`, the early
-sign-off and the sign-off's groups placement, macros, grid and routing on them, and proves their netlists
-equal to the RTL; each fails CI unless `signoff/pending` lists it.
+(`scripts/flow_gate.py`: routed slack, router violations, array clock leads) on them and on `eco1`, the
+floorplan and scan check (`scripts/check_floorplan.tcl`) on their placed layouts, the early sign-off and the
+sign-off's groups placement, macros, grid and routing on them, and proves their netlists equal to the RTL;
+each fails CI unless `signoff/pending` lists it. A row of `signoff/pending` for an own check is keyed by the
+check's name, or `CHECK.ITEM` for one item that the check marks `MISS`; its other items still fail it.
 
 The project needs the machine's `signoff` command (the sign-off), the team's synthesis, layout, simulation and
 equivalence tools (named, with their versions and the step each runs, in [tools/README.rst](tools/README.rst)),
