@@ -36,8 +36,10 @@ done
 # ----------------------------------------------------------------------------
 # Specification section 11.2: frag_rate_pct and blend_rate_pct x 2 /
 # BLEND_LANES at least 99. The one-lane run is a copy of the sources with
-# BLEND_LANES = 1 in the package, as make LANES=1 builds it.
-check bench_workload_lanes2 python3 scripts/bench_rates.py 2 build/bench/poppy/workload.log
+# BLEND_LANES = 1 in the package, as make LANES=1 builds it. The runner
+# names each run's log on its result line.
+workload_log=$(awk '$2 == "workload" { print $NF }' "$out/bench_workload.log")
+check bench_workload_lanes2 python3 scripts/bench_rates.py 2 "${workload_log:-no log of test=workload}"
 lanes1=$out/lanes1/src
 rm -rf "$lanes1"
 mkdir -p "$lanes1"
