@@ -132,6 +132,14 @@ the grade top's layout groups                   24.8 min    placement, grid, mac
 own layout checks                               32.6 min    ``47 passed, 0 failed``
 ==============================================  ==========  =============================================
 
+A second run on a clean checkout of ``11f2d00`` (``2623e37`` and the change of
+``scripts/test.sh`` that reads the two-lane log's name from the runner),
+with nothing else on the machine, ended with exit 0 in 48.6 minutes (01:51
+to 02:40 UTC): function 15.1, flow 15.1, grade 17.9, sign-off on the layouts
+24.1 and own layout checks 30.7 minutes, with the same counts (``make
+test`` 35 passed and 1 open, the grade's gates 9 passed and 1 open, layout
+checks 47 passed).
+
 The aim of 30 minutes is missed, by more than on ``de46211`` (41.0
 minutes). The work added to CI is the floorplans job (32 s), one planted
 floorplan fault in the layout checks (8 s) and the one-lane workload in

@@ -164,8 +164,8 @@ specification section 11.4 (414 ps on read data and 274 ps on address and write 
 9.560 ns in `shift`). The own checks on those layouts, run on `2623e37`, ended `47 passed, 0 failed` (`scripts/layout_checks.sh`),
 `33 passed, 0 failed` (`scripts/eco_checks.sh eco1`) and `48 passed, 0 failed` with `1 open`
 (`scripts/grade_checks.sh 1500`), and `make test` ended `35 passed, 0 failed` with `1 open`.
-CI (`.ci/run`) passed on a clean checkout of `2623e37` in 53.1 minutes on an idle machine
-([runs/checks_1_2_b.rst](runs/checks_1_2_b.rst)). The unit is not signed off in full: two items stand open in
+CI (`.ci/run`) passed on clean checkouts of `2623e37` (53.1 minutes) and `11f2d00` (48.6 minutes) on an idle
+machine ([runs/checks_1_2_b.rst](runs/checks_1_2_b.rst)). The unit is not signed off in full: two items stand open in
 [signoff/pending](signoff/pending), the grade's slice starting utilization (65.5% against 62 +- 1%) and
 `frag_rate_pct` at one blend lane (97.17 against 99), a count that no layout has.
 
@@ -203,10 +203,10 @@ Open points and known weaknesses:
 - The grade's slice starts at 65.5% utilization against the required 62 +- 1%, in the core of release 1.1 that
   it keeps for its pins (listed in `signoff/pending` as `floorplan_slice_1500.starting_utilization`;
   `runs/checks_1_2.rst`, section 5).
-- CI took 53.1 minutes on a clean checkout of `2623e37` on an idle machine, over its aim of 30 (41.0 on
-  `de46211`; 29.5 on `1ba8235` and 52.8 on `c510ae6`, with the same CI and build). The work added since
-  `de46211` takes under a minute; jobs that did not change ran slower, the own layout checks 32.6 minutes
-  against 23.9 (`runs/checks_1_2_b.rst`, section 4; `runs/release_1_2.rst`, section 7).
+- CI took 53.1 and 48.6 minutes on clean checkouts of `2623e37` and `11f2d00` on an idle machine, over its aim
+  of 30 (41.0 on `de46211`; 29.5 on `1ba8235` and 52.8 on `c510ae6`, with the same CI and build). The work
+  added since `de46211` takes under a minute; jobs that did not change ran slower, the own layout checks 32.6
+  minutes against 23.9 (`runs/checks_1_2_b.rst`, section 4; `runs/release_1_2.rst`, section 7).
 - Memory: `make signoff` used up to 42.8 of the machine's 48 GB, and a top's `signoff run --release` at 7
   threads ran out of it in its planted faults (`runs/release_1_2.rst`, section 2); release runs of a top are
   made at 4 threads, alone or beside a slice's.
