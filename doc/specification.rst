@@ -778,8 +778,11 @@ Idle power                    15%         of full load on the sustained workload
 ---------------
 
 The bench prints two throughput figures over the sustained workload
-(``test=workload``): 18 tiles of 161 to 293 quads and 189 to 450 shaded
-quads, peeled in 3 to 6 passes (483 to 1,758 quads a tile over all its
+(``test=workload``): 18 tiles, each a scene of 14 to 20 primitives in list
+order with at most 3 to 5 quads at a position, each primitive a rectangle of
+1 to 8 by 1 to 8 quad positions at a random depth with 70% of its quads fully
+covered and the rest on a random mask, of 161 to 293 quads and 189 to 450
+shaded quads, peeled in 3 to 6 passes (483 to 1,758 quads a tile over all its
 passes), of which 17 end by finding no layer and one at a pass limit of 3.
 Dispatch holds 64 tag credits and returns each 1 to 4 cycles after the word
 that used it, and returns a tile's shaded quads in one burst 16 cycles after
@@ -806,8 +809,8 @@ count against ``frag_rate_pct``. Drain slots and hazard holds count against
 At two lanes, the count of every layout, the workload gives
 ``frag_rate_pct`` 99.69 and ``blend_rate_pct`` 99.07. At one lane
 ``frag_rate_pct`` is 97.17 and misses its target, and ``blend_rate_pct`` is
-49.85 (99.70 x 2 / 1): the blend of each tile's shaded quads takes twice as
-long, and the front end waits for a tile buffer. The miss is listed in
+49.85 (x 2 / 1 gives 99.70): the blend of each tile's shaded quads takes
+twice as long, and the front end waits for a tile buffer. The miss is listed in
 ``signoff/pending`` as ``bench_workload_lanes1.frag_rate_pct``. ``make test``
 prints both sets of figures (checks ``bench_workload_lanes2`` and
 ``bench_workload_lanes1``).
