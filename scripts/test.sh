@@ -32,6 +32,63 @@ for run in $runs; do
 done
 
 # ----------------------------------------------------------------------------
+# Own runs outside the bench's released list
+# ----------------------------------------------------------------------------
+# The testbench reads a run's vectors from tests/cases, which holds the
+# released runs only, so own runs go on a copy of the sources whose
+# tests/cases also holds their vectors. minnormal (tests/gen_min_normal.py):
+# blends whose results end near 2^-14, the smallest normal FP16.
+own_source() {
+  rm -rf "$1"
+  mkdir -p "$1"
+  cp -r rtl models tb tests designs "$1/" && cp tests/min_normal/*.hex "$1/tests/cases/"
+}
+
+rm -rf "$out/min_normal_cases"
+check vectors_minnormal bash -c "python3 tests/gen_min_normal.py --out $out/min_normal_cases &&
+  diff -r -q tests/min_normal $out/min_normal_cases"
+own=$out/own/src
+check own_source own_source "$own"
+check bench_minnormal env SOURCE_ROOT=$own tools/sim_rtl.sh minnormal
+
+# ----------------------------------------------------------------------------
+# Planted RTL faults that the runs must catch
+# ----------------------------------------------------------------------------
+# Each fault changes one line, which must be found once, in a copy of the
+# sources; the named run must end BENCH FAIL on a drained pixel that differs
+# from the model's.
+# fma_underflow_carried: the blend's multiply-add flushes to zero a sum that
+# rounds up from below 2^-14 to the smallest normal, 2^-14.
+plant_fault() {
+  local name=$1 run=$2 file=$3 old=$4 new=$5
+  local copy=$out/faults/$name/src
+  local log=$out/faults/$name/bench/src/$run.log
+  local expected="^BENCH FAIL $run cycle [0-9]+: tile [0-9]+ pixel [0-9]+: drn_rgba [0-9a-f]+, expected [0-9a-f]+\$"
+  local status
+  rm -rf "$out/faults/$name"
+  own_source "$copy" > "$out/fault_$name.log" 2>&1 &&
+    OLD=$old NEW=$new python3 -c 'import os, sys
+path = sys.argv[1]
+text = open(path).read()
+old, new = os.environ["OLD"], os.environ["NEW"]
+if text.count(old) != 1:
+    sys.exit(f"{path}: {text.count(old)} places hold {old!r}, expected 1")
+open(path, "w").write(text.replace(old, new))' "$copy/$file" >> "$out/fault_$name.log" 2>&1 &&
+    SOURCE_ROOT=$copy tools/sim_rtl.sh "$run" >> "$out/fault_$name.log" 2>&1
+  status=$?
+  if [ "$status" -eq 1 ] && grep -qE -- "$expected" "$log" 2>/dev/null; then
+    report "fault_$name" 0 " (test=$run fails at $(grep -m 1 -oE 'tile [0-9]+ pixel [0-9]+' "$log"))"
+  else
+    echo "status $status, expected 1 with a line of $log matching $expected" >> "$out/fault_$name.log"
+    report "fault_$name" 1 "" "$out/fault_$name.log"
+  fi
+}
+
+plant_fault fma_underflow_carried minnormal rtl/tasu_fp16_fma.sv \
+  "assign underflow_carried = exponent_carried[7] || (exponent_carried == 8'd0);" \
+  "assign underflow_carried = exponent_carried[7] || (exponent_carried == 8'd1);"
+
+# ----------------------------------------------------------------------------
 # Throughput of the sustained workload at two blend lanes and at one
 # ----------------------------------------------------------------------------
 # Specification section 11.2: frag_rate_pct and blend_rate_pct x 2 /
