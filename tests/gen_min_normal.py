@@ -10,7 +10,9 @@
 # of runs, with the testbench's vector format: tests/gen_cases.py's tiles,
 # hex writer and reference model, and colors of its own. The testbench reads
 # a run's vectors from tests/cases, so make test runs it on a copy of the
-# sources whose tests/cases also holds these files.
+# sources whose tests/cases also holds these files. The alpha draw and the
+# tile repeat those of corner_pixel and corner_tile in tests/gen_cases.py,
+# which is held as released and so takes no parameter for them.
 
 import argparse
 import random
