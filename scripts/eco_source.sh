@@ -76,17 +76,21 @@ leftovers=$(find "$dest" -name '*.rej' -o -name '*.orig')
 [ -z "$leftovers" ] || fail "patch left $leftovers"
 
 # ----------------------------------------------------------------------------
-# Vectors equal the patched generator's
+# Vectors equal the patched generators'
 # ----------------------------------------------------------------------------
+# tests/cases holds what tests/gen_cases.py and tests/gen_min_normal.py write,
+# and nothing else.
 scratch=$(mktemp -d)
 trap 'rm -rf "$scratch"' EXIT
-python3 "$dest/tests/gen_cases.py" --out "$scratch/cases" > "$scratch/generator.log" 2>&1 \
-  || { cat "$scratch/generator.log"; fail "the generator of $dest fails"; }
+for generator in gen_cases.py gen_min_normal.py; do
+  python3 "$dest/tests/$generator" --out "$scratch/cases" >> "$scratch/generator.log" 2>&1 \
+    || { cat "$scratch/generator.log"; fail "tests/$generator of $dest fails"; }
+done
 find "$dest" -name __pycache__ -type d -prune -exec rm -rf {} +
 if ! differences=$(diff -r -q "$dest/tests/cases" "$scratch/cases" 2>&1); then
   echo "$differences" | sed "s|$scratch/cases|generator output|"
-  fail "the vectors of $dest differ from what its generator writes"
+  fail "the vectors of $dest differ from what its generators write"
 fi
 
 printf 'PASS eco_source %s %6.1f s  %s, %s\n' "$name" "$(echo "$(date +%s.%N) - $start" | bc)" \
-  "$dest" "$(echo $patches | wc -w) patch(es), vectors equal the generator's"
+  "$dest" "$(echo $patches | wc -w) patch(es), vectors equal the generators'"

@@ -18,10 +18,25 @@ source scripts/lib.sh
 check model python3 model/tasu_model.py --self-test
 
 # ----------------------------------------------------------------------------
-# Committed vectors equal the generator's
+# Committed vectors equal their generators'
 # ----------------------------------------------------------------------------
-rm -rf "$out/cases"
-check vectors bash -c "python3 tests/gen_cases.py --out $out/cases && diff -r -q tests/cases $out/cases"
+# tests/cases holds the files of two generators: tests/gen_cases.py writes the
+# released runs and tests/gen_min_normal.py the own run minnormal. Each check
+# compares the files that one generator writes with those of tests/cases, and
+# vectors_complete fails on a file there that neither writes.
+vectors_of() {
+  local generator=$1 folder=$2 file status=0
+  rm -rf "$folder"
+  python3 "$generator" --out "$folder" > /dev/null || return 1
+  for file in "$folder"/*; do
+    cmp -s "$file" "tests/cases/${file##*/}" || { echo "tests/cases/${file##*/} differs from $generator's"; status=1; }
+  done
+  return $status
+}
+
+check vectors vectors_of tests/gen_cases.py "$out/cases"
+check vectors_minnormal vectors_of tests/gen_min_normal.py "$out/min_normal_cases"
+check vectors_complete bash -c "diff <(ls tests/cases) <(ls $out/cases $out/min_normal_cases | grep '\.hex\$' | sort)"
 
 # ----------------------------------------------------------------------------
 # Bench on the RTL, every run
@@ -34,22 +49,9 @@ done
 # ----------------------------------------------------------------------------
 # Own runs outside the bench's released list
 # ----------------------------------------------------------------------------
-# The testbench reads a run's vectors from tests/cases, which holds the
-# released runs only, so own runs go on a copy of the sources whose
-# tests/cases also holds their vectors. minnormal (tests/gen_min_normal.py):
-# blends whose results end near 2^-14, the smallest normal FP16.
-own_source() {
-  rm -rf "$1"
-  mkdir -p "$1"
-  cp -r rtl models tb tests designs "$1/" && cp tests/min_normal/*.hex "$1/tests/cases/"
-}
-
-rm -rf "$out/min_normal_cases"
-check vectors_minnormal bash -c "python3 tests/gen_min_normal.py --out $out/min_normal_cases &&
-  diff -r -q tests/min_normal $out/min_normal_cases"
-own=$out/own/src
-check own_source own_source "$own"
-check bench_minnormal env SOURCE_ROOT=$own tools/sim_rtl.sh minnormal
+# minnormal (tests/gen_min_normal.py): blends whose results end near 2^-14,
+# the smallest normal FP16.
+check bench_minnormal tools/sim_rtl.sh minnormal
 
 # ----------------------------------------------------------------------------
 # Planted RTL faults that the runs must catch
@@ -66,7 +68,7 @@ plant_fault() {
   local expected="^BENCH FAIL $run cycle [0-9]+: tile [0-9]+ pixel [0-9]+: drn_rgba [0-9a-f]+, expected [0-9a-f]+\$"
   local status
   rm -rf "$out/faults/$name"
-  own_source "$copy" > "$out/fault_$name.log" 2>&1 &&
+  mkdir -p "$copy" && cp -r rtl models tb tests designs "$copy/" > "$out/fault_$name.log" 2>&1 &&
     OLD=$old NEW=$new python3 -c 'import os, sys
 path = sys.argv[1]
 text = open(path).read()
