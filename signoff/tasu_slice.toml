@@ -11,6 +11,31 @@ def   = "build/slice/final.def"
 gds   = "build/slice/final.gds"
 
 # ----------------------------------------------------------------------------
+# Own run of the testbench
+# ----------------------------------------------------------------------------
+# minnormal (tests/gen_min_normal.py): blends whose results end near 2^-14,
+# the smallest normal FP16. It is a run of the same testbench outside the
+# bench's released list of twelve runs, with its vectors in tests/cases. The
+# coverage and mutant checks take it in; gate simulation and a release don't.
+[[extra_bench]]
+top       = "tasu_tb"
+files     = [
+  "models/fakeregfile_128x64.sv",
+  "rtl/tasu_sram_128x64.sv",
+  "rtl/tasu_reset.sv",
+  "rtl/tasu_frag_input.sv",
+  "rtl/tasu_pass_control.sv",
+  "rtl/tasu_return_buffer.sv",
+  "rtl/tasu_blend_issue.sv",
+  "rtl/tasu_tag_output.sv",
+  "rtl/tasu_east.sv",
+  "rtl/tasu_top.sv",
+  "tb/tasu_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs  = ["+test=minnormal"]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 # The layout swaps every flop for its scan twin and stitches the chains after

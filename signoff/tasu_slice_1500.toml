@@ -12,6 +12,31 @@ def   = "build/slice_1500/final.def"
 gds   = "build/slice_1500/final.gds"
 
 # ----------------------------------------------------------------------------
+# Own run of the testbench
+# ----------------------------------------------------------------------------
+# minnormal (tests/gen_min_normal.py): blends whose results end near 2^-14,
+# the smallest normal FP16. It is a run of the same testbench outside the
+# bench's released list of twelve runs, with its vectors in tests/cases. The
+# coverage and mutant checks take it in; gate simulation and a release don't.
+[[extra_bench]]
+top       = "tasu_tb"
+files     = [
+  "build/slice_1500/src/models/fakeregfile_128x64.sv",
+  "build/slice_1500/src/rtl/tasu_sram_128x64.sv",
+  "build/slice_1500/src/rtl/tasu_reset.sv",
+  "build/slice_1500/src/rtl/tasu_frag_input.sv",
+  "build/slice_1500/src/rtl/tasu_pass_control.sv",
+  "build/slice_1500/src/rtl/tasu_return_buffer.sv",
+  "build/slice_1500/src/rtl/tasu_blend_issue.sv",
+  "build/slice_1500/src/rtl/tasu_tag_output.sv",
+  "build/slice_1500/src/rtl/tasu_east.sv",
+  "build/slice_1500/src/rtl/tasu_top.sv",
+  "build/slice_1500/src/tb/tasu_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs  = ["+test=minnormal"]
+
+# ----------------------------------------------------------------------------
 # Pins of release 1.1
 # ----------------------------------------------------------------------------
 # The grade is placed and routed anew inside the released slice's outline and

@@ -16,6 +16,19 @@ def   = "build/top/final.def"
 gds   = "build/top/final.gds"
 
 # ----------------------------------------------------------------------------
+# Own run of the testbench
+# ----------------------------------------------------------------------------
+# minnormal (tests/gen_min_normal.py): blends whose results end near 2^-14,
+# the smallest normal FP16. It is a run of the same testbench outside the
+# bench's released list of twelve runs, with its vectors in tests/cases. The
+# coverage and mutant checks take it in; gate simulation and a release don't.
+[[extra_bench]]
+top       = "tasu_tb"
+files     = ["tb/tasu_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=minnormal"]
+
+# ----------------------------------------------------------------------------
 # Faults in the project's own checks
 # ----------------------------------------------------------------------------
 # Planted at a release, each in the sign-off's copy of the project and its

@@ -16,6 +16,19 @@ def   = "build/top_1500/final.def"
 gds   = "build/top_1500/final.gds"
 
 # ----------------------------------------------------------------------------
+# Own run of the testbench
+# ----------------------------------------------------------------------------
+# minnormal (tests/gen_min_normal.py): blends whose results end near 2^-14,
+# the smallest normal FP16. It is a run of the same testbench outside the
+# bench's released list of twelve runs, with its vectors in tests/cases. The
+# coverage and mutant checks take it in; gate simulation and a release don't.
+[[extra_bench]]
+top       = "tasu_tb"
+files     = ["build/top_1500/src/tb/tasu_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=minnormal"]
+
+# ----------------------------------------------------------------------------
 # Pins of release 1.1
 # ----------------------------------------------------------------------------
 # The grade is placed and routed anew inside the die and pins of the changed

@@ -19,6 +19,19 @@ def   = "build/eco1/final.def"
 gds   = "build/eco1/final.gds"
 
 # ----------------------------------------------------------------------------
+# Own run of the testbench
+# ----------------------------------------------------------------------------
+# minnormal (tests/gen_min_normal.py): blends whose results end near 2^-14,
+# the smallest normal FP16. It is a run of the same testbench outside the
+# bench's released list of twelve runs, with its vectors in tests/cases. The
+# coverage and mutant checks take it in; gate simulation and a release don't.
+[[extra_bench]]
+top       = "tasu_tb"
+files     = ["build/eco1/src/tb/tasu_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=minnormal"]
+
+# ----------------------------------------------------------------------------
 # Metal-only change
 # ----------------------------------------------------------------------------
 # The start is the released top as make rebuilds it. Base layers cover every
