@@ -19,6 +19,11 @@ it at the ports of ``tasu_top``, the runs that show the test and its checks
 failing where they should, and CI's run. The RTL is unchanged, and so are
 the bench, its model, generator and vectors, which stay as released.
 
+This record gives the state of commits ``908cc06`` to ``5be22aa``. The
+vectors of ``minnormal`` now stand in ``tests/cases``, and the sign-off's
+coverage and mutant checks take the run as an extra bench:
+``runs/min_normal_extra_bench.rst`` gives those changes and their runs.
+
 1. What the fault changes
 =========================
 

@@ -155,18 +155,21 @@ figures of the sign-off in [runs/signoff.csv](runs/signoff.csv) and one table of
 
 ## Status
 
-Status on commit `2f0a247`: the layouts, views and sign-off figures are release 1.2's (`1ba8235`); later commits
+Status on commit `3061974`: the layouts, views and sign-off figures are release 1.2's (`1ba8235`); later commits
 change checks, records and documents only. `make signoff THREADS=8` on `f3bf199`, with the same flow
-inputs, ended with exit 0 (195 minutes) and `SIGNOFF PASS` for `tasu_slice` (27 checks), `tasu_slice_1500`
+inputs and the sign-off configurations as they were before `3061974` added the extra bench, ended with exit 0 (195 minutes) and `SIGNOFF PASS` for `tasu_slice` (27 checks), `tasu_slice_1500`
 (28), `tasu_top` (29), `tasu_top_1500` (30) and `tasu_top_eco1` (30), with `runs/signoff.csv` unchanged
 ([runs/checks_1_2.rst](runs/checks_1_2.rst)). The slice's sign-off holds its array ports to the budgets of
 specification section 11.4 (414 ps on read data and 274 ps on address and write in `func`; 9.700 and
 9.560 ns in `shift`). The own checks on those layouts, run on `2623e37`, ended `47 passed, 0 failed` (`scripts/layout_checks.sh`),
 `33 passed, 0 failed` (`scripts/eco_checks.sh eco1`) and `48 passed, 0 failed` with `1 open`
-(`scripts/grade_checks.sh 1500`). `make test` on `2f0a247`, which adds the own run `minnormal` and its planted
-fault, ended `39 passed, 0 failed` with `1 open`, and CI (`.ci/run`) passed on a clean checkout of `2f0a247` in
-39.9 minutes on an idle machine ([runs/fma_min_normal.rst](runs/fma_min_normal.rst); before it on `2623e37`, 53.1
-minutes, and `11f2d00`, 48.6 minutes, [runs/checks_1_2_b.rst](runs/checks_1_2_b.rst)). The unit is not signed off in full: two items stand open in
+(`scripts/grade_checks.sh 1500`). `make test` on `3061974`, which runs the own run `minnormal` and its planted
+fault, ended `39 passed, 0 failed` with `1 open`; the sign-off's coverage and mutant checks, which take
+`minnormal` as an extra bench since `3061974`, passed for all five configurations, and CI (`.ci/run`) passed on
+a clean checkout of `3061974` in 40.0 minutes on an idle machine
+([runs/min_normal_extra_bench.rst](runs/min_normal_extra_bench.rst); before it on `2f0a247`, 39.9 minutes,
+[runs/fma_min_normal.rst](runs/fma_min_normal.rst), and `2623e37`, 53.1 minutes,
+[runs/checks_1_2_b.rst](runs/checks_1_2_b.rst)). The unit is not signed off in full: two items stand open in
 [signoff/pending](signoff/pending), the grade's slice starting utilization (65.5% against 62 +- 1%) and
 `frag_rate_pct` at one blend lane (97.17 against 99), a count that no layout has.
 
@@ -204,11 +207,12 @@ Open points and known weaknesses:
 - The grade's slice starts at 65.5% utilization against the required 62 +- 1%, in the core of release 1.1 that
   it keeps for its pins (listed in `signoff/pending` as `floorplan_slice_1500.starting_utilization`;
   `runs/checks_1_2.rst`, section 5).
-- CI took 39.9 minutes on a clean checkout of `2f0a247` on an idle machine, over its aim of 30
-  ([runs/fma_min_normal.rst](runs/fma_min_normal.rst), section 4); before it 53.1 and 48.6 minutes on `2623e37`
-  and `11f2d00`, 41.0 on `de46211`, 29.5 on `1ba8235` and 52.8 on `c510ae6`, with the same CI and build. The own
-  layout checks, whose work did not change, took 23.0 minutes on `2f0a247` against 32.6 on `2623e37`
-  (`runs/checks_1_2_b.rst`, section 4; `runs/release_1_2.rst`, section 7).
+- CI took 40.0 minutes on a clean checkout of `3061974` on an idle machine, over its aim of 30
+  ([runs/min_normal_extra_bench.rst](runs/min_normal_extra_bench.rst), section 4); before it 39.9 on `2f0a247`,
+  53.1 and 48.6 minutes on `2623e37` and `11f2d00`, 41.0 on `de46211`, 29.5 on `1ba8235` and 52.8 on `c510ae6`,
+  with the same CI and build. The own layout checks, whose work did not change, took 24.0 minutes on `3061974`
+  and 23.0 on `2f0a247` against 32.6 on `2623e37` (`runs/checks_1_2_b.rst`, section 4; `runs/release_1_2.rst`,
+  section 7).
 - Memory: `make signoff` used up to 42.8 of the machine's 48 GB, and a top's `signoff run --release` at 7
   threads ran out of it in its planted faults (`runs/release_1_2.rst`, section 2); release runs of a top are
   made at 4 threads, alone or beside a slice's.
@@ -236,10 +240,12 @@ Open points and known weaknesses:
 - The sign-off's bench takes twelve runs at most, so in `designs/tasu_top_eco1.json` the run `resetlimit`,
   which goes on with the tiles of `passlimit`, stands in place of `passlimit`. The changed top's mutant runs
   are not in CI (nine minutes); `make signoff` runs them.
-- The own run `minnormal`, which alone catches a multiply-add that flushes a sum rounding up to 2^-14, is not in
-  the sign-off's bench, gate simulation or mutant runs: the bench's list has twelve runs, the most that the
-  sign-off takes, and the bench, its model and vectors are held as released. `make test` runs it on the RTL;
-  the routed netlists ran it by hand once ([runs/fma_min_normal.rst](runs/fma_min_normal.rst)).
+- The own run `minnormal`, which alone catches a multiply-add that flushes a sum rounding up to 2^-14, is
+  outside the bench's released list of twelve runs, the most that the sign-off takes, so the sign-off's bench
+  check, gate simulation and the mutant draw of a release leave it out. The coverage and mutant checks of CI
+  and `make signoff` take it as an extra bench of each configuration
+  ([runs/min_normal_extra_bench.rst](runs/min_normal_extra_bench.rst)), and the routed netlists ran it by hand
+  once ([runs/fma_min_normal.rst](runs/fma_min_normal.rst)).
 - The routed timing repair of the flow's ECO stage (11_eco) has not had a miss to repair at either level.
 
 ## Hand-off
@@ -258,13 +264,13 @@ The test command is
 
     make test
 
-It runs the reference model's self-test, checks the committed vectors against their generator, runs every
+It runs the reference model's self-test, checks the committed vectors against their generators, runs every
 testbench run on the RTL in the team simulator, holds the sustained workload's throughput figures to their
 targets at two blend lanes and, on a copy of the sources with `BLEND_LANES` = 1, at one
 (`scripts/bench_rates.py`), runs the own run `minnormal` (`tests/gen_min_normal.py`: blends whose results end
-near 2^-14, the smallest normal FP16) on a copy of the sources whose `tests/cases` also holds its vectors, sees
-it fail on a copy of the RTL with a planted one-line fault of the blend's multiply-add that the released runs
-pass ([runs/fma_min_normal.rst](runs/fma_min_normal.rst)), and runs the four-state reset check. It then builds the patched copy of
+near 2^-14, the smallest normal FP16), sees it fail on a copy of the RTL with a planted one-line fault of the
+blend's multiply-add that the released runs pass ([runs/fma_min_normal.rst](runs/fma_min_normal.rst)), and
+runs the four-state reset check. It then builds the patched copy of
 `eco1`, runs the patched model's self-test and every run of the patched bench on it, sees the run
 `resetlimit` fail on the released RTL, and ends with the count of checks open in `signoff/pending` and a
 line `N passed, N failed`. `.ci/run` calls it beside
@@ -300,7 +306,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. Build results go to `build/`, which is ne
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file, and the package `tasu_pkg` |
 | `models/` | simulation models of the SRAM macro and the kit's clock gate cell |
-| `tb/`, `tests/` | the top-level testbench and its bound checks, the vector generator with its vectors in `tests/cases/`, the own run `minnormal`'s generator and vectors (`tests/min_normal/`), own benches and planted faults |
+| `tb/`, `tests/` | the top-level testbench and its bound checks, the vector generators of the released runs and of the own run `minnormal`, with their vectors in `tests/cases/`, own benches and planted faults |
 | `eco/` | the patches of the metal-only change `eco1`: RTL, and model, bench and vectors |
 | `model/` | the bit-exact reference model |
 | `constraints/` | SDC of each level and mode |
