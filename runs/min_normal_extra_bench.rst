@@ -107,9 +107,21 @@ checks ended ``47 passed, 0 failed`` after 24.0 minutes of their own.
 5. Sign-off
 ===========
 
-Of the sign-off's checks, only coverage and mutants read an extra bench,
-and those passed for all five configurations above. A whole ``make
-signoff`` has not been run on these configurations; the verdicts of the
-whole runs stand from ``make signoff`` on ``f3bf199``
-(``runs/checks_1_2.rst``, section 4): ``SIGNOFF PASS`` for ``tasu_slice``,
-``tasu_slice_1500``, ``tasu_top``, ``tasu_top_1500`` and ``tasu_top_eco1``.
+``make signoff THREADS=8`` in CI's checkout of ``3061974``, after CI and
+with its build, ended with exit 0 in 166.1 minutes (05:04 to 07:50 UTC),
+with ``runs/signoff.csv`` unchanged and these last lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS tasu_slice: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tasu_slice_1500: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tasu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS tasu_top_1500: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS tasu_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its own checks ended ``47 passed, 0 failed`` (layout), ``33 passed, 0
+failed`` (``eco1``) and ``48 passed, 0 failed`` with ``1 open`` (grade).
+In each configuration ``minnormal`` ended ``BENCH PASS`` in the coverage
+run, and coverage and mutants gave the figures of section 3: 30 of 30 and
+18 of 20 caught at the slices, 28 of 30 and 19 of 20 at the tops, none by
+``minnormal`` as the catching run.

@@ -156,16 +156,17 @@ figures of the sign-off in [runs/signoff.csv](runs/signoff.csv) and one table of
 ## Status
 
 Status on commit `3061974`: the layouts, views and sign-off figures are release 1.2's (`1ba8235`); later commits
-change checks, records and documents only. `make signoff THREADS=8` on `f3bf199`, with the same flow
-inputs and the sign-off configurations as they were before `3061974` added the extra bench, ended with exit 0 (195 minutes) and `SIGNOFF PASS` for `tasu_slice` (27 checks), `tasu_slice_1500`
-(28), `tasu_top` (29), `tasu_top_1500` (30) and `tasu_top_eco1` (30), with `runs/signoff.csv` unchanged
-([runs/checks_1_2.rst](runs/checks_1_2.rst)). The slice's sign-off holds its array ports to the budgets of
+change checks, sign-off configurations, records and documents only. `make signoff THREADS=8` on `3061974`, whose
+configurations take the own run `minnormal` as an extra bench of the coverage and mutant checks, ended with exit
+0 (166 minutes) and `SIGNOFF PASS` for `tasu_slice` (27 checks), `tasu_slice_1500` (28), `tasu_top` (29),
+`tasu_top_1500` (30) and `tasu_top_eco1` (30), with `runs/signoff.csv` unchanged
+([runs/min_normal_extra_bench.rst](runs/min_normal_extra_bench.rst), section 5; before it on `f3bf199`,
+[runs/checks_1_2.rst](runs/checks_1_2.rst)). The slice's sign-off holds its array ports to the budgets of
 specification section 11.4 (414 ps on read data and 274 ps on address and write in `func`; 9.700 and
 9.560 ns in `shift`). The own checks on those layouts, run on `2623e37`, ended `47 passed, 0 failed` (`scripts/layout_checks.sh`),
 `33 passed, 0 failed` (`scripts/eco_checks.sh eco1`) and `48 passed, 0 failed` with `1 open`
-(`scripts/grade_checks.sh 1500`). `make test` on `3061974`, which runs the own run `minnormal` and its planted
-fault, ended `39 passed, 0 failed` with `1 open`; the sign-off's coverage and mutant checks, which take
-`minnormal` as an extra bench since `3061974`, passed for all five configurations, and CI (`.ci/run`) passed on
+(`scripts/grade_checks.sh 1500`), and again so in `make signoff` on `3061974`. `make test` on `3061974`, which
+runs the own run `minnormal` and its planted fault, ended `39 passed, 0 failed` with `1 open`, and CI (`.ci/run`) passed on
 a clean checkout of `3061974` in 40.0 minutes on an idle machine
 ([runs/min_normal_extra_bench.rst](runs/min_normal_extra_bench.rst); before it on `2f0a247`, 39.9 minutes,
 [runs/fma_min_normal.rst](runs/fma_min_normal.rst), and `2623e37`, 53.1 minutes,
